@@ -1,0 +1,313 @@
+..
+   ===========================================================================
+   interface.rst  Ports, registers and observable behaviour
+   ===========================================================================
+
+==================================
+Tracery-DWC interface specification
+==================================
+
+Tracery-DWC computes a 24x24x16 depthwise 3x3 convolution from temporal
+deltas. Positions enter on a 128-bit stream in raster order, the engine keeps
+the last value sent for every position and channel, and after each frame the
+full 24x24x16 result leaves on a second 128-bit stream. Everything that can be
+seen at the ports of ``tracery_dwc`` and of its hardened partition
+``dwc_slice`` is specified here, fully enough to build a testbench from it.
+
+1. Arithmetic
+=============
+
+1.1 Frame and channels
+----------------------
+
+Position ``p = 24 * row + col`` runs from 0 to 575. Channel ``c`` occupies
+bits ``8c+7`` to ``8c`` of ``in_data`` and ``out_data``. Input and output
+values are signed INT8.
+
+1.2 Reference and events
+------------------------
+
+The engine holds a reference ``ref[p][c]`` for every position and channel,
+0 after every CLEAR. When position ``p`` arrives with values ``x[c]``, the
+deltas are ``d[c] = x[c] - ref[p][c]`` (9-bit signed, -255 to 255). An event
+is emitted when ``|d[c]| > THRESHOLD[c]`` for at least one channel. An event
+applies all 16 deltas, and then ``ref[p][c] = x[c]`` for every channel. A
+position that raises no event leaves its references and the accumulators as
+they were.
+
+1.3 Convolution
+---------------
+
+The weights ``w[c][i][j]`` (signed INT8, ``i`` and ``j`` from 0 to 2) are
+applied as a correlation with zero padding. The accumulator of output
+``(r, k)`` and channel ``c`` always equals
+
+``acc[r][k][c] = sum over i, j of w[c][i][j] * ref[24 * (r + i - 1) + (k + j - 1)][c]``
+
+where terms outside the frame are 0. An event at input ``(row, col)`` adds
+``w[c][i][j] * d[c]`` to output ``(row - i + 1, col - j + 1)`` when that output
+lies inside the frame. Accumulators are INT32 and can't overflow.
+
+1.4 Requantization
+------------------
+
+Each output value is
+
+``y = sat8(((acc + BIAS[c]) * MULT[c] + round) >>> SHIFT[c])``
+
+``acc + BIAS`` is computed exactly (33 bits), ``MULT`` is unsigned 16-bit,
+``>>>`` is an arithmetic shift, ``round`` is ``2^(SHIFT-1)`` for a shift of 1
+to 31 and 0 for a shift of 0, and ``sat8`` clamps to -128..127.
+
+2. Top-level ports
+==================
+
+The ports of ``tracery_dwc`` are listed in the following table. ``N`` is
+``SCAN_CHAINS`` of ``tracery_pkg`` (88).
+
+============================  =====  =====  ==========================================
+Port                          Dir    Clock  Description
+============================  =====  =====  ==========================================
+``clk``                       in     .      core clock, 1.0 GHz
+``rst_n``                     in     async  core reset, active low
+``in_data[127:0]``            in     clk    input position, 16 x INT8
+``in_last``                   in     clk    marks position 575
+``in_valid``                  in     clk    input handshake
+``in_ready``                  out    clk    input handshake
+``out_data[127:0]``           out    clk    output position, 16 x INT8
+``out_last``                  out    clk    marks position 575
+``out_valid``                 out    clk    output handshake
+``out_ready``                 in     clk    output handshake
+``pclk``                      in     .      APB clock, 100 MHz, asynchronous to clk
+``presetn``                   in     async  APB reset, active low
+``apb_sel``                   in     pclk   APB3 PSEL
+``apb_enable``                in     pclk   APB3 PENABLE
+``apb_write``                 in     pclk   APB3 PWRITE
+``apb_addr[11:0]``            in     pclk   APB3 PADDR, byte address
+``apb_wdata[31:0]``           in     pclk   APB3 PWDATA
+``apb_rdata[31:0]``           out    pclk   APB3 PRDATA
+``apb_ready``                 out    pclk   APB3 PREADY
+``apb_slverr``                out    pclk   APB3 PSLVERR
+``irq``                       out    pclk   interrupt, active high, level
+``test_mode``                 in     .      0 in function, 1 in scan
+``scan_en``                   in     .      scan shift enable
+``scan_in[N-1:0]``            in     .      scan chain inputs
+``scan_out[N-1:0]``           out    .      scan chain outputs, 0 in the RTL
+============================  =====  =====  ==========================================
+
+Scan chains 0 to 23 are the top's own. Chain ``24 + 16 * s + k`` is chain
+``k`` of slice ``s``.
+
+2.1 Streams
+-----------
+
+Both streams transfer on a rising ``clk`` edge at which valid and ready are
+both 1. Valid never depends on ready. The input side counts accepted
+transfers. The transfer with position count 575, or any transfer with
+``in_last`` set, ends the frame, and the next transfer is position 0. A
+mismatch (``in_last`` without count 575, or count 575 without ``in_last``)
+sets FRAME_ERROR.
+
+An early end of frame (``in_last`` at a count other than 575) is handled
+exactly like position 575. It queues an end of frame, the frame is read out
+in full (576 output beats) and FRAME_DONE is set. After it ``in_ready`` is 0
+for at least the next two cycles, so that the references written for the
+last positions are in place before position 0 of the next frame is read.
+
+``in_ready`` is 1 only while the core is out of reset, no CLEAR runs,
+``CTRL.ENABLE`` is 1 or a frame is in progress, and the event queue has
+room. Clearing ``CTRL.ENABLE`` stops input at the next frame boundary, that
+is after the end of the frame in progress.
+
+Every frame that ends produces exactly 576 output beats, in position order,
+with ``out_last`` on the beat of position 575. ``out_data`` carries the
+requantized result of section 1.4 for all 16 channels of that position, taken
+after every event of the frame. ``out_data`` and ``out_last`` are meaningful
+only while ``out_valid`` is 1. Once ``out_valid`` is 1 it stays 1, with
+``out_data`` and ``out_last`` unchanged, until the transfer.
+
+2.2 Order of frames
+-------------------
+
+Events of the next frame are applied only after the last READ of the
+previous frame's readout, so every output frame is the result of all events
+up to its own end of frame and of none after it. Input beats of the next
+frame may be accepted during a readout while the event queue has room.
+
+3. Registers
+============
+
+The register file is an APB3 slave on ``pclk``. Addresses are byte
+addresses, and ``apb_addr[1:0]`` is ignored. Registers marked *local* are
+answered in the ``pclk`` domain with no wait state. All others lie behind a
+request and acknowledge bridge into the core domain and are answered after a
+few ``pclk`` cycles of wait states. Unmapped addresses read as 0, and writes
+to them are ignored without error.
+
+The register map is given in the following table.
+
+==============  ===============  ====  =====  ==========================================
+Address         Name             Acc.  Where  Fields
+==============  ===============  ====  =====  ==========================================
+0x000           CTRL             rw    core   [0] ENABLE, [1] CLEAR (write 1, reads 0)
+0x004           STATUS           rw    local  [0] BUSY (ro), [1] FRAME_DONE (w1c),
+                                              [2] FRAME_ERROR (w1c), [3] CORE_RESET (ro)
+0x008           IRQ_ENABLE       rw    local  [1] FRAME_DONE, [2] FRAME_ERROR
+0x00C           INFO             ro    local  [3:0] REQUANT_COUNT, [15:8] 0x01 version
+0x040 + 4c      THRESHOLD[c]     rw    core   [7:0] unsigned threshold of channel c
+0x400 + 64c     WEIGHT[c][i][j]  rw    slice  [7:0] signed weight, at + 4 * (3i + j)
+  + 4 * (3i+j)
+0x424 + 64c     BIAS[c]          rw    slice  [31:0] signed bias
+0x428 + 64c     MULT[c]          rw    slice  [15:0] unsigned multiplier
+0x42C + 64c     SHIFT[c]         rw    slice  [4:0] right shift
+==============  ===============  ====  =====  ==========================================
+
+Unused bits read as 0. ``c`` runs from 0 to 15. The four words 0x430 to 0x43C
+of each channel block are unmapped.
+
+3.1 Reset values
+----------------
+
+A core reset sets CTRL, THRESHOLD and every slice register to 0. An APB reset
+sets STATUS and IRQ_ENABLE to 0.
+
+3.2 Refused writes
+------------------
+
+A configuration write (THRESHOLD, WEIGHT, BIAS, MULT, SHIFT) and a CTRL write
+with CLEAR set are refused while ``CTRL.ENABLE`` is 1 or the engine is busy.
+A refused write changes nothing and ends with ``apb_slverr``. A CTRL write
+with CLEAR at 0 is always taken. Reads are always taken.
+
+The engine is busy from the first accepted input of a frame until the
+transfer of that frame's last output beat, and while a CLEAR runs.
+
+3.3 CLEAR
+---------
+
+A CLEAR zeroes every accumulator and every reference, with ``in_ready`` at 0.
+It runs after every core reset, on a write of ``CTRL.CLEAR`` (taken as
+above), and on the first write that sets ``CTRL.ENABLE`` after a write to any
+WEIGHT register. When a write sets both CLEAR and ENABLE, the CLEAR runs
+first. A CLEAR lasts at most 200 cycles of ``clk``.
+
+3.4 Status and interrupt
+------------------------
+
+FRAME_DONE is set when the last output beat of a frame is transferred.
+FRAME_ERROR is set on an ``in_last`` mismatch (section 2.1). Both are sticky
+in the ``pclk`` domain and cleared by writing 1. A set and a clear in the same
+``pclk`` cycle leave the bit set. Two events closer together than the bridge's
+synchronizers can record one set. ``irq`` is the OR of
+``STATUS[2:1] & IRQ_ENABLE[2:1]``, registered on ``pclk``. BUSY and
+CORE_RESET are the core's busy and reset states as seen through two-flop
+synchronizers, so they lag the core by up to three ``pclk`` cycles.
+
+4. Resets
+=========
+
+Each domain has one active-low reset input, sampled by a two-flop
+synchronizer. A domain is in reset from the second rising edge of its clock
+after its reset input falls until the second rising edge after it rises.
+
+4.1 Core reset alone
+--------------------
+
+While the core is in reset, ``in_ready`` and ``out_valid`` are 0, and an APB
+access to a core or slice register ends with ``apb_slverr`` and no effect.
+Local registers are answered normally. The frame in progress and any readout
+are abandoned. After the reset a CLEAR runs, so the first input accepted
+afterwards is position 0 of a new frame, and the first output beat is
+position 0 of the next frame that ends. ``rst_n`` must stay low for at least
+4 periods of ``pclk`` (40 cycles of ``clk``), so that the APB side sees the
+core in reset.
+
+An APB access that starts less than four ``pclk`` cycles after the core
+leaves reset may end with ``apb_slverr`` or be taken. The order of the two
+outcomes is free, and a testbench must accept both.
+
+4.2 APB reset alone
+-------------------
+
+While the APB side is in reset, ``apb_ready`` and ``irq`` are 0 and the core
+goes on with its frame and readout. An access that the bridge had already
+passed to the core completes there, and its answer is dropped. ``presetn``
+must stay low for at least 4 periods of ``pclk``.
+
+4.3 Both resets
+---------------
+
+Both resets together give the union of sections 4.1 and 4.2. Each minimum
+length holds for its own reset.
+
+5. Throughput
+=============
+
+The event queue issues one EVENT every two cycles at most. A fully changed
+frame that starts with the engine idle gives its first output beat at most
+1,200 cycles after its first input is accepted (``FIGURE frame_cycles``). With
+``out_ready`` held at 1, a frame's readout lasts ``2,304 / REQUANT_COUNT``
+cycles plus a few (``FIGURE readout_cycles``), and the product of that figure
+and ``REQUANT_COUNT`` is at most 2,400. Sustained full frames follow each
+other every ``frame_period`` cycles, about ``1,152 + 2,304 / REQUANT_COUNT``
+plus the pipeline.
+
+6. Slice ports
+==============
+
+``dwc_slice`` serves four channels, ``4s`` to ``4s+3`` for copy ``s``. Its
+ports all lie on its north edge and are listed in the following table. ``M``
+is ``SLICE_SCAN_CHAINS`` (16).
+
+=========================  ===  ==========================================
+Port                       Dir  Description
+=========================  ===  ==========================================
+``clk``                    in   core clock
+``rst_n``                  in   synchronous reset, active low
+``cmd_valid``              in   command present
+``cmd_op[1:0]``            in   0 EVENT, 1 READ, 2 CLEAR
+``cmd_position[9:0]``      in   input position (EVENT) or output position (READ)
+``cmd_delta[35:0]``        in   4 x 9-bit signed delta, local channel k at 9k+8..9k
+``res_valid``              out  result present, one cycle per READ
+``res_data[31:0]``         out  4 x INT8, local channel k at 8k+7..8k
+``cfg_valid``              in   configuration access
+``cfg_write``              in   1 write, 0 read
+``cfg_addr[7:0]``          in   word address, 16 k + word, see below
+``cfg_wdata[31:0]``        in   write data
+``cfg_rdata[31:0]``        out  read data
+``test_mode``              in   reset bypass in scan
+``scan_en``                in   scan shift enable
+``scan_in[M-1:0]``         in   scan chain inputs
+``scan_out[M-1:0]``        out  scan chain outputs, 0 in the RTL
+=========================  ===  ==========================================
+
+6.1 Commands
+------------
+
+All inputs are sampled on every rising edge of ``clk``. A command with
+``cmd_valid`` at 1 is taken at that edge (edge 0). The slice never stalls and
+has no ready.
+
+* EVENT adds the products of section 1.3 for its 4 deltas into the nine
+  accumulator banks.
+* READ returns the four accumulators of output position ``cmd_position``,
+  requantized, as one ``res_valid`` pulse with ``res_data``. Results come back
+  in READ order after a fixed latency ``READ_LATENCY`` for every READ.
+* CLEAR zeroes all 128 words of the nine banks in 128 cycles.
+
+The sender keeps these spacings, measured between edges 0:
+
+* at least 2 cycles between an EVENT and any command before or after it;
+* READs one a cycle at most, and on average no faster than
+  ``REQUANT_COUNT / 4`` per cycle;
+* at least 130 cycles after a CLEAR before the next command.
+
+6.2 Configuration
+-----------------
+
+``cfg_addr`` is a word address ``16 * k + word`` for local channel ``k``,
+where ``word`` 0 to 8 is ``WEIGHT[3i+j]``, 9 is BIAS, 10 is MULT and 11 is
+SHIFT. Other addresses read 0 and ignore writes. A write with ``cfg_valid``
+and ``cfg_write`` at 1 takes effect at the edge that samples it. A read with
+``cfg_valid`` at 1 and ``cfg_write`` at 0 presents its data on ``cfg_rdata``
+from the next edge on, and holds it until the next read.

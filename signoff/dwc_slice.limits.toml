@@ -1,0 +1,37 @@
+# ==============================================================================
+# dwc_slice.limits.toml  Slice partition limits of the specification
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 56000                         # ceiling: twice the slice's own estimate
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Layout and power
+# ------------------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 0.5                     # share of 2.5% per rail; the top has 2.0%
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
