@@ -44,9 +44,11 @@ applied as a correlation with zero padding. The accumulator of output
 
 ``acc[r][k][c] = sum over i, j of w[c][i][j] * ref[24 * (r + i - 1) + (k + j - 1)][c]``
 
-where terms outside the frame are 0. An event at input ``(row, col)`` adds
-``w[c][i][j] * d[c]`` to output ``(row - i + 1, col - j + 1)`` when that output
-lies inside the frame. Accumulators are INT32 and can't overflow.
+where a term whose row ``r + i - 1`` or column ``k + j - 1`` lies outside
+0..23 is 0. An event at input ``(row, col)`` adds ``w[c][i][j] * d[c]`` to
+output ``(row - i + 1, col - j + 1)`` when that output lies inside the frame.
+Accumulators are INT32 and can't overflow, because their magnitude is at most
+147,456 (nine taps of -128 times -128).
 
 1.4 Requantization
 ------------------
@@ -57,7 +59,9 @@ Each output value is
 
 ``acc + BIAS`` is computed exactly (33 bits), ``MULT`` is unsigned 16-bit,
 ``>>>`` is an arithmetic shift, ``round`` is ``2^(SHIFT-1)`` for a shift of 1
-to 31 and 0 for a shift of 0, and ``sat8`` clamps to -128..127.
+to 31 and 0 for a shift of 0, and ``sat8`` clamps to -128..127. No
+intermediate result wraps. The product needs 49 bits and the rounded sum 50,
+and rounding goes toward positive infinity (-5 with a shift of 1 gives -2).
 
 2. Top-level ports
 ==================
@@ -110,7 +114,9 @@ sets FRAME_ERROR.
 
 An early end of frame (``in_last`` at a count other than 575) is handled
 exactly like position 575. It queues an end of frame, the frame is read out
-in full (576 output beats) and FRAME_DONE is set. After it ``in_ready`` is 0
+in full (576 output beats) and FRAME_DONE is set. Positions that the short
+frame did not bring keep their earlier references, so their outputs are those
+of the last values sent. Such a frame sets both FRAME_ERROR and FRAME_DONE. After it ``in_ready`` is 0
 for at least the next two cycles, so that the references written for the
 last positions are in place before position 0 of the next frame is read.
 
@@ -292,7 +298,8 @@ has no ready.
   accumulator banks.
 * READ returns the four accumulators of output position ``cmd_position``,
   requantized, as one ``res_valid`` pulse with ``res_data``. Results come back
-  in READ order after a fixed latency ``READ_LATENCY`` for every READ.
+  in READ order, at most ``READ_LATENCY`` cycles after the READ's edge 0, and
+  every slice copy returns them on the same cycles.
 * CLEAR zeroes all 128 words of the nine banks in 128 cycles.
 
 The sender keeps these spacings, measured between edges 0:

@@ -1,0 +1,140 @@
+..
+   ===========================================================================
+   design_review.rst  Faults found in the plan and their fixes
+   ===========================================================================
+
+=========================
+Tracery-DWC design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was shown with a failing case and has been fixed in the Tracery-DWC
+specification or the Tracery-DWC interface specification. Test names are runs
+of the top-level testbench, and run names refer to the records in runs/.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the first READ one cycle after the last EVENT (at p = 250), both
+       ask bank (0,0) for different words at the same edge. A READ one cycle
+       after an EVENT at p = 1 reads word 0 before that EVENT writes it. The
+       wrong sums persist into every later frame.
+     - high
+     - The queue leaves two cycles between an EVENT and any command before or
+       after it. READs may follow each other every cycle. A masked tap neither
+       writes nor forwards.
+     - ``+test=sparse``, ``+test=random``, ``+test=workload``
+   * - DR-2
+     - New weights and a CLEAR over a static scene zero the accumulators but
+       keep the references, so the next frame raises no events and the output
+       stays at the bias for good.
+     - high
+     - Every CLEAR zeroes the accumulators and the references together with
+       ``in_ready`` low. A CLEAR runs on the first enable after a weight
+       write.
+     - ``+test=config``
+   * - DR-3
+     - Bias add, 33x16 multiply, rounding, shift and saturation come to about
+       1.9 ns of logic at SS, against two cycles.
+     - high
+     - The requantizer has four stages.
+     - placed timing run record
+   * - DR-4
+     - With ``out_ready`` low during a readout and ``CTRL.ENABLE`` cleared, a
+       multiplier write was taken and beats 300 to 575 used the new value.
+       Weight writes could also meet events still in the queue.
+     - medium
+     - Configuration writes and ``CTRL.CLEAR`` are refused with
+       ``apb_slverr`` while enabled or busy. Disabling stops input at a frame
+       boundary.
+     - ``+test=config``
+   * - DR-5
+     - A core reset alone after 300 positions makes the block take the
+       source's position 300 as position 0, so every later frame mixes two
+       frames without any sign of it.
+     - medium
+     - ``in_last`` and ``out_last`` mark position 575, a mismatch sets
+       FRAME_ERROR, the transfer after ``in_last`` is position 0, and a core
+       reset abandons the frame and the readout.
+     - ``+test=core_reset``, ``+test=both_resets``, ``+test=framing``
+   * - DR-6
+     - acc 5, bias 0, multiplier 1, shift 0: the rounding term 2^(shift-1)
+       wraps to 2^31 and gives 127 instead of 5.
+     - medium
+     - The rounding term is 0 for a shift of 0.
+     - ``+test=requant``, model self-test
+   * - DR-7
+     - With full frames back to back, the second frame's first input waits
+       behind the first frame's readout, and its frame_cycles is about 2,320
+       against the limit of 1,200.
+     - medium
+     - frame_cycles is counted on a full frame that starts idle, and
+       frame_period gives the sustained figure.
+     - ``+test=workload``
+   * - DR-8
+     - Tap index register, 9:1 weight select over two pairs and the 9x8
+       multiply came to about 1,000 ps at SS with OCV.
+     - medium
+     - The weight is selected and registered in the tap stage, with no
+       change in latency.
+     - placed timing run record
+   * - DR-9
+     - The trunk to ``u_slice3``'s north-edge tap is about 570 um, and with
+       the slice's tree the insertion comes to 550 to 605 ps against 600.
+     - medium
+     - Budget of 250 ps to the slice pin and 300 ps inside it. Slice clock
+       pins move to the south edge with a south trunk if the first tree
+       misses.
+     - first clock tree run
+   * - DR-10
+     - At about 2 W/mm2 in a slice and one bump per rail per 3,200 um2, the
+       drop from the bumps to the slice pins scales to about 2.1%, over the
+       top's planned 1.7%.
+     - medium
+     - The 2.5% per rail is split as 0.5% in the slice and 2.0% at the top.
+     - first IR run
+   * - DR-11
+     - With three requantizers and a READ every two cycles, the readout takes
+       1,152 cycles instead of 768.
+     - medium
+     - A four-entry channel buffer feeds the requantizers, and READs are
+       issued as it drains, for every count from 1 to 4.
+     - ``+test=workload`` at the chosen count, and rebuilt at each count
+       from 1 to 4 outside the signed-off build
+   * - DR-12
+     - ``in_last`` on position 298 with positions 0 and 1 following at once:
+       the read of position 1 meets the write of 298 in encoder bank 1.
+     - high
+     - After an ``in_last`` at any count other than 575, ``in_ready`` is held
+       low for at least two cycles.
+     - ``+test=framing``
+   * - DR-13
+     - Insertion is bounded only from above (600 ps), so the stream port
+       registers can see ``clk`` a few hundred ps earlier than the NPU's
+       registers, which eats the 400 ps and 450 ps stream budgets.
+     - medium
+     - An insertion target for each corner is agreed with the NPU for the
+       stream port registers and checked by the project's insertion script.
+       The script is not built yet.
+     - first clock tree run
+   * - DR-14
+     - The outcome of a frame cut short by ``in_last`` was not defined
+       (readout length, FRAME_DONE, the boundary for ``CTRL.ENABLE``).
+     - medium
+     - An early ``in_last`` ends the frame exactly as position 575 does: an
+       end-of-frame mark, 576 output beats, FRAME_DONE, and a frame boundary
+       for ``CTRL.ENABLE``.
+     - ``+test=framing``

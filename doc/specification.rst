@@ -1,0 +1,617 @@
+..
+   ===========================================================================
+   specification.rst  Design, floorplan, clocking and budgets
+   ===========================================================================
+
+==========================
+Tracery-DWC specification
+==========================
+
+1. Design
+=========
+
+Tracery-DWC is the depthwise 3x3 convolution engine of the NPU's
+person-detection network. It serves one layer of 24x24 positions and 16 INT8
+channels, and it works on temporal deltas. Each arriving position is
+compared with the value last sent for it, and only positions whose change
+exceeds a channel threshold become events. An event adds delta times weight
+into the nine output accumulators that the position touches. Accumulators and
+references persist across frames, so an accumulator always equals the
+convolution of the last values sent. After the last event of a frame the
+accumulators are read out through INT8 requantizers, and the full output
+frame leaves on a 128-bit stream.
+
+The arithmetic, ports, register map, command rules and the behaviour seen at
+the ports are given in the Tracery-DWC interface specification. This document
+gives the structure behind them and derives its sizes and budgets.
+
+The main figures are summarized in the following table.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Technology                         ASAP7, setup at SS (0.63 V, 100 C)
+Core clock ``clk``                 1.0 GHz
+APB clock ``pclk``                 100 MHz, asynchronous to ``clk``
+Frame                              24 x 24 positions, 16 channels
+Accumulator                        INT32, magnitude at most 147,456
+Event rate                         one EVENT every 2 cycles
+Fully changed frame                at most 1,200 cycles, input to first output
+Readout                            2,304 / ``REQUANT_COUNT`` cycles
+Requantizers per slice             ``REQUANT_COUNT`` = 2 (1 to 4 accepted)
+Memories                           39 (36 of 128x64, 3 of 256x128)
+Cells, estimated                   28,000 per slice, 16,000 in the top
+=================================  ==========================================
+
+1.1 Levels and units
+--------------------
+
+The block has two levels. The top ``tracery_dwc`` holds the shared units and
+places the hardened partition ``dwc_slice`` four times, as ``u_slice0`` to
+``u_slice3`` from west to east. Slice ``s`` owns channels ``4s`` to
+``4s+3``.
+
+The units are listed in the following table.
+
+======================  ===========  ==================================================
+Unit                    Level        Function
+======================  ===========  ==================================================
+``delta_encoder``       top          compares positions with references, emits events
+``event_queue``         top          holds 8 events and marks, broadcasts commands
+``output_gather``       top          assembles slice results into output beats
+``apb_regfile``         top          APB3 slave, bridge into the core domain
+``dwc_slice``           partition    taps, multipliers, accumulator banks, requantizers
+``accum_sram``          slice        wrapper of ``fakeregfile_128x64``
+``ref_sram``            top          wrapper of ``fakeram_256x128``
+``clock_gate``          both         wrapper of ``ICGx1_ASAP7_75t_R``
+``sync_2ff``            both         two-flop synchronizer
+``reset_sync``          both         reset synchronizer with scan bypass
+======================  ===========  ==================================================
+
+1.2 Data flow
+-------------
+
+Data flows from west to east. Input enters at the north-west, passes the
+encoder in the west column, then the event queue in the north band, which
+broadcasts commands south into the four slices. Results rise from the slices
+into the band and travel east to the gather, which drives the output pins at
+the north-east.
+
+2. Operation
+============
+
+2.1 Frames and events
+---------------------
+
+Positions arrive in raster order, one a cycle at most, and the input side
+counts them. The encoder reads the reference of each accepted position at
+the next edge and compares the 16 channels. When an event is emitted it
+writes the arriving value back as the new reference for all 16 channels and
+pushes the event, with its position and its 16 deltas of 9 bits, into the
+event queue. The queue issues one EVENT every two cycles at most, to all four
+slices on the same cycle. Each slice multiplies its four deltas by the nine
+weights of each channel and adds the products into the nine accumulator
+banks.
+
+The frame ends at position 575. The encoder then queues an end-of-frame mark,
+and when the queue reaches it, it issues the 576 READ commands of the
+readout. Each slice reads the four accumulators of a position, requantizes
+them and returns them, and the gather sends one 128-bit beat for each
+position. FRAME_DONE is set when the beat of position 575 is transferred.
+Events of the next frame are issued only after the frame's last READ, while
+input of the next frame is accepted as long as the queue has room.
+
+2.2 Configuration
+-----------------
+
+Thresholds, weights, biases, multipliers and shifts are written over APB
+while ``CTRL.ENABLE`` is 0 and the engine is idle. Thresholds stay in the
+core side of the register file. The other values are stored in the slices and
+reached over the configuration bus. Writing ``CTRL.ENABLE`` to 1 after any
+weight write first runs a CLEAR, which zeroes the accumulators and the
+references together, so the accumulators once more equal the convolution of
+the references under the new weights. Biases, multipliers, shifts and
+thresholds act only on later readouts and events and need no CLEAR.
+
+2.3 Special cases
+-----------------
+
+An ``in_last`` at any count other than 575 ends the frame exactly as position
+575 does, and it holds ``in_ready`` low for at least two cycles so that the
+encoder's bank rotation is restored (section 4.1). An ``in_last`` mismatch
+sets FRAME_ERROR. Clearing ``CTRL.ENABLE`` stops input at the next frame
+boundary. Configuration writes are refused while the engine is enabled or
+busy. These rules are specified in sections 2.1, 3.2 and 3.3 of the
+Tracery-DWC interface specification, and resets in its section 4.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous in every mode. They are defined in the
+following table.
+
+=========  ========  ===============  ================  ==========================================
+Clock      Port      Period (func)    Period (shift)    Domain
+=========  ========  ===============  ================  ==========================================
+``clk``    ``clk``   1.0 ns           5.0 ns            everything but the APB slave
+``pclk``   ``pclk``  10.0 ns          5.0 ns            APB slave, its half of the bridge, ``irq``
+=========  ========  ===============  ================  ==========================================
+
+Every crossing between the two domains passes a ``sync_2ff`` in the register
+file's request and acknowledge bridge, or the status synchronizers. The
+crossings are constrained with ``set_max_delay`` of 1 ns and
+``set_false_path -hold``, because the synchronizer, not the clock relation,
+sets their timing.
+
+3.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``func`` both ``test_mode`` and
+``scan_en`` are 0 by case analysis, and in ``shift`` both are 1. Every
+flip-flop is a scan flop. Chains hold at most 300 flops, stay within one
+level and one clock, and never end on a synchronizer's first stage. The top
+has 24 chains and each slice 16, so the top's ports carry 88. Clock gates use
+``scan_en`` as their test enable.
+
+3.3 Resets
+----------
+
+Each domain has one active-low reset input sampled by a ``reset_sync`` of two
+scan flops. Every other flop is reset synchronously from it, and pure data
+registers qualified by a valid bit go without reset. With ``test_mode`` at 1
+the synchronizer output is bypassed by the raw reset input, so the scan
+controller governs reset in test.
+
+A core reset sets CTRL, THRESHOLD and every slice register to 0, abandons the
+frame and readout, and starts a CLEAR. An APB reset sets STATUS and
+IRQ_ENABLE to 0 and leaves the core running. The minimum lengths follow from
+the slower clock. ``rst_n`` must stay low for 4 ``pclk`` periods (40 ``clk``
+cycles), because the APB side sees CORE_RESET through a two-flop synchronizer
+that lags by up to three ``pclk`` cycles. ``presetn`` must stay low for 4
+``pclk`` periods, long enough to clear the ``pclk`` half of the bridge and its
+synchronizers. The observable
+outcome of each reset alone and of both is given in section 4 of the
+Tracery-DWC interface specification.
+
+4. Top units
+============
+
+4.1 Delta encoder
+-----------------
+
+The reference of position ``p`` lies in bank ``p mod 3`` at word ``p div 3``
+of three ``ref_sram`` memories. The encoder reads at the edge after a
+position is accepted and writes the new reference, on an event, at most two
+edges after that read. Positions ``p``, ``p+1`` and ``p+2`` always lie in
+different banks, so a write never meets the read of a later position in the
+same single-port bank, and the encoder accepts one position a cycle.
+
+The rotation holds across the frame boundary because 576 is a multiple of 3.
+An early ``in_last`` breaks it. With ``in_last`` on position 298 (bank 1) and
+positions 0 and 1 following at once, the read of position 1 falls on the edge
+at which the reference of 298 may be written in the same bank. ``in_ready`` is
+therefore held low for at least two cycles after such an ``in_last``.
+
+4.2 Event queue
+---------------
+
+The queue holds 8 entries of events and end-of-frame marks. It drives one
+command register and, in the north band above each slice, one repeater
+register, so every slice takes each command on the same cycle. The slices
+never stall and give no ready.
+
+A command uses its banks' read ports on the second and third edges after it
+reaches the slice, and an EVENT uses all nine banks. The queue therefore
+leaves two cycles between an EVENT and any command before or after it. READs
+may follow each other every cycle, because positions ``p``, ``p+1`` and
+``p+2`` lie in different banks. The READs of a readout are paced by the
+slices' channel buffers and by credits from the gather. CLEAR is issued after
+a core reset, on ``CTRL.CLEAR``, and on the first enable after a weight write,
+and it zeroes the accumulator banks and the reference memories together with
+``in_ready`` low.
+
+4.3 Output gather
+-----------------
+
+Each slice's ``res_data`` passes one repeater register in the band, and the
+gather joins the four 32-bit results into one 128-bit beat. Its FIFO holds an
+entry for every READ in flight, which the queue's credit count guarantees, so
+a low ``out_ready`` never loses a result.
+
+4.4 Register file
+-----------------
+
+``apb_regfile`` is an APB3 slave on ``pclk``. Local registers (STATUS,
+IRQ_ENABLE, INFO) are answered without wait states. Every other access passes
+a request and acknowledge bridge with two-flop synchronizers each way into
+the core domain, where CTRL and THRESHOLD are held and the slice registers are
+reached over the configuration bus.
+
+5. Slice units and pipeline
+===========================
+
+5.1 Banks
+---------
+
+An input position ``(r, c)`` touches the outputs ``(r', c')`` with ``r'`` in
+``r-1`` to ``r+1`` and ``c'`` in ``c-1`` to ``c+1`` inside the frame.
+Output ``(r', c')`` lies in bank ``(r' mod 3, c' mod 3)`` at word
+``2 * (8 * (r' div 3) + c' div 3) + pair``, so the nine outputs of one event
+fall in nine different banks. A 64-bit word holds two INT32 accumulators, of
+local channels ``2 * pair`` and ``2 * pair + 1``. A bank therefore holds 64
+outputs in 128 words, exactly its depth.
+
+Each bank has two of the slice's eighteen 9x8 signed multipliers, two 32-bit
+adders and a hazard register. Tap address generation computes each bank's
+word and edge mask from the position and selects the weight of that bank's
+tap for each channel.
+
+5.2 Pipeline
+------------
+
+Edges are counted from the slice port register. The bank pipeline is given
+in the following table.
+
+====  ============================================================
+Edge  Action
+====  ============================================================
+0     command captured at the slice port
+1     word address, edge mask and selected weights registered
+2     pair 0 read, pair 0 products registered
+3     pair 0 sums registered, pair 1 read, pair 1 products registered
+4     pair 0 written, pair 1 sums registered
+5     pair 1 written, last write of the event
+====  ============================================================
+
+The accumulate-and-forward step is the single cycle from a read edge to the
+sum register: a 2:1 operand mux between the memory's read data and the hazard
+register, then the 32-bit add. With the queue's spacing, two commands to the
+same word are at least two edges apart, so a read can only coincide with the
+write of the same word at the same edge. The hazard register holds that data
+and the mux selects it. A masked tap neither writes nor forwards, so the
+compare includes the write enable. The last write comes 5 edges after the
+slice port, inside the limit of 8, so the forwarding window stays at one
+entry.
+
+Forwarding is required, not an optimization. The behavioural model of
+``fakeregfile_128x64`` returns unknown data for a read of the word written at
+the same edge, so any missing forward shows up in simulation.
+
+5.3 Readout
+-----------
+
+READ uses the same read and operand path with a zero addend and writes
+nothing, so two cycles after the frame's last EVENT it already sees that
+EVENT's sums. A four-entry channel buffer feeds the requantizers, and READs
+are issued as it drains. One READ yields four channels, so a slice with
+``REQUANT_COUNT`` requantizers takes one READ every ``4 / REQUANT_COUNT``
+cycles (4, 2, 4/3 and 1 for the counts 1 to 4).
+
+The requantizer has four stages: bias add (33 bits), two stages of the 33x16
+multiply, and the rounding add, arithmetic shift and saturation. The
+rounding term is 0 for a shift of 0.
+
+6. Memories
+===========
+
+All 39 macros come from the ASAP7 platform. They are listed in the
+following table.
+
+================================  ========================  =============  =====  ================
+Use                               Macro                     Size (um)      Count  Wrapper
+================================  ========================  =============  =====  ================
+accumulator bank, 1R1W 128x64     ``fakeregfile_128x64``    8.36 x 33.60   36     ``accum_sram``
+encoder reference, 1RW 256x128    ``fakeram_256x128``       16.72 x 84.00  3      ``ref_sram``
+================================  ========================  =============  =====  ================
+
+Both clock pins of ``fakeregfile_128x64`` take ``clk`` and its write mask is
+tied high. Read data appears after the edge that samples the address. The
+platform's Liberty models give 218 ps clock-to-output and 50 ps setup and hold
+at a single typical corner, so every timing figure that rests on them carries
+a 10% derate and is an estimate. The project writes its own behavioural
+models because the platform's model of the register file has the wrong
+ports. Pins of both macros lie on their west edge on M4.
+
+7. Throughput
+=============
+
+The stated figures are measured by the testbench's workload run. The
+following table derives ``frame_cycles`` for a fully changed frame that starts
+with the engine idle, from its first accepted input to its first output beat.
+
+=============================================  ===========
+Step                                           Cycles
+=============================================  ===========
+encoder read, compare and queue push           3
+576 EVENTs, one every 2 cycles                 1,152
+spacing from the last EVENT to the first READ  2
+queue register and band repeater               2
+READ to ``res_data`` (``READ_LATENCY``)        about 11
+band repeater, gather and output register      3
+Total                                          about 1,173
+Limit                                          1,200
+=============================================  ===========
+
+With ``out_ready`` held high the readout issues 576 READs at one every
+``4 / REQUANT_COUNT`` cycles, so ``readout_cycles`` is about
+``2,304 / REQUANT_COUNT`` and the product with ``REQUANT_COUNT`` is about
+2,304 against the limit of 2,400.
+
+Events of the next frame wait for the last READ, so sustained full frames
+follow each other every ``1,152 + 2,304 / REQUANT_COUNT`` cycles plus the
+two spacings of section 4.2. The figures for each accepted count are given in
+the following table.
+
+===============  ==================  ======================
+REQUANT_COUNT    readout_cycles      frame_period (cycles)
+===============  ==================  ======================
+1                2,304               about 3,460
+2                1,152               about 2,310
+3                768                 about 1,925
+4                576                 about 1,730
+===============  ==================  ======================
+
+The frame period of about 2,310 cycles at the planned count gives about
+430,000 frames a second. ``frame_cycles`` is counted on a frame that starts
+idle, because in sustained streaming a frame's first input waits behind the
+previous readout.
+
+8. Floorplan
+============
+
+8.1 Slice
+---------
+
+A slice holds about 28,000 cells and nine accumulator banks. Taking a mean
+cell area of 0.17 um2 (flops at 0.29 um2 and a majority of small gates) gives
+about 4,760 um2 of cells. With 2,528 um2 of memories the slice needs 14,000
+um2 for 52% utilization, and it is made 78 x 180 um (14,040 um2).
+
+The nine memories stand in two columns flush with the slice's west and east
+edges, five and four, with their pin edges facing the center. Five macros
+with 2 um between them take 176 um of the 180 um height. The west column is
+mirrored so that its pins, which lie on the macro's west edge, face east. The
+logic between the columns has about 57 um of width after 2 um keep-outs. The command register and tap
+address generation sit at the north next to the ports, each bank's datapath
+faces its memory, and the requantizers sit at the north next to
+``res_data``.
+
+Every slice port lies on the north edge on M5. The 192 ports (49 command, 33
+result, 74 configuration, 34 test and scan, clock and reset) need about 37 um
+at a spacing of four M5 tracks (0.192 um), well within the 78 um edge.
+
+8.2 Outline
+-----------
+
+The outline is a 2:1 rectangle with the long side east-west. Its size is
+derived in the following table.
+
+====================================================  ===========
+Item                                                  Size (um)
+====================================================  ===========
+west column (encoder and three reference memories)    75
+four slices                                           4 x 78
+three channels between slices                         3 x 12
+core margin, west and east                            2 x 3.5
+Width                                                 430
+slices                                                180
+north band (queue, repeaters, gather, registers)      30
+core margin, south and north                          2 x 2.5
+Height                                                215
+====================================================  ===========
+
+The three reference memories stand upright side by side at the top of the
+west column under the input pins, 50 um wide in all, with their pins facing
+the encoder logic. The north band holds the queue and the broadcast
+repeaters, the register file at its east end beside the APB pins, and the
+gather under the output pins. The channels carry no signal, because every
+slice pin faces the band, and they are kept at the 12 um limit. The outline
+is re-derived from the first synthesis and fixed at RTL freeze.
+
+The top's region has about 26,800 um2 for about 2,700 um2 of cells and
+4,200 um2 of memories. Its size is set by the memory column and by the
+band's wiring, not by its cell count.
+
+The pin sides are given in the following table.
+
+====================================  ==========================
+Interface                             Edge
+====================================  ==========================
+``clk``, ``rst_n``                    south-west corner
+input stream                          north, west part
+output stream                         north, east part
+APB3 and ``irq``                      east
+test and scan                         west
+====================================  ==========================
+
+8.3 Routing layers
+------------------
+
+Slices route signals on M1 to M6 and carry their supply pins on M7. The top
+routes on M1 to M7, and M8 and M9 carry its grid.
+
+9. Clock tree
+=============
+
+``clk`` enters at the south-west corner. The top's trunk runs north through
+the west column and east along the band, with a tap above each slice's
+``clk`` pin at the center of its north edge. Each slice builds its own tree
+from that pin, and the memories' clock pins hang on that register tree. The
+top balances its taps against the slices' insertion, so that every register
+in the hierarchy sees ``clk`` within 100 ps of every other and no later than
+600 ps after the corner pin.
+
+The insertion budget is derived in the following table for the far slice
+``u_slice3``, whose trunk is about 570 um (384 um east and 185 um north).
+
+=================================================  ==========
+Segment                                            Budget (ps)
+=================================================  ==========
+corner pin to the slice's ``clk`` pin (trunk)      250
+slice pin to its registers and memories            300
+Insertion                                          550
+Limit                                              600
+=================================================  ==========
+
+A repeated trunk at SS costs about 0.55 ps/um on M5 (a ``BUFx12f`` every
+100 um to 150 um) and about 0.35 ps/um on M6 and M7 under the double-width,
+double-spacing rule. The 570 um trunk thus takes about 200 ps on M6 and M7
+plus about 40 ps of root and tap buffers, inside 250 ps. Estimated on M5, as
+the clock tree tool does with ``set_wire_rc -clock -layer M5``, the same trunk
+comes to about 350 ps. The trunk must therefore be built on M6 and M7, and its
+budget is judged on the routed tree, not on the estimate. The
+slice tree spans about 220 um from its north pin with four or five buffer
+levels and the clock gates, about 300 ps.
+
+The slice's insertion is measured at its first clock tree. If the budget
+fails, the slices' ``clk`` pins move to their south edges and the trunk runs
+along a south strip, which shortens the far trunk to about 390 um.
+
+The stream port registers see ``clk`` at the insertion agreed with the NPU
+as a target for each corner, because the stream budgets of section 11.2 hold
+only between registers with matched clock arrival. The project's insertion
+script checks that target together with the 600 ps and 100 ps limits.
+
+10. Power grid and IR drop
+==========================
+
+The slice's grid has M1 and M2 rails, M5 and M6 straps, a macro grid of M5
+straps over each memory's M4 supply pins, and M7 straps that are its supply
+pins. The top adds M8 and M9 straps over the whole die, dropping onto the
+slices' M7 straps. The block is fed from the NPU's bump array, taken as
+16 um pads on a 40 um pitch with VDD and VSS alternating, so each rail has one
+bump per 3,200 um2. IR drop is judged at feed points where the M9 straps
+cross under each pad.
+
+The power estimate is given in the following table.
+
+=====================================  ==========  ==========
+Item                                   Each (mW)   Total (mW)
+=====================================  ==========  ==========
+``fakeregfile_128x64``, 36             2.0         72
+``fakeram_256x128``, 3                 3.0         9
+slice logic, 4                         about 10    about 40
+top logic                              about 6     about 6
+Block                                                about 127
+=====================================  ==========  ==========
+
+A slice draws about 28 mW on 14,040 um2, about 2 W/mm2 or 44 mA at 0.63 V,
+fed by about four bumps per rail. The static drop limit of 2.5% per rail is
+shared between the levels, because their drops add. The split is given in
+the following table.
+
+===================================  ==========  ============
+Share                                Percent     At 0.63 V
+===================================  ==========  ============
+inside the slice, M7 pins to cells   0.5         3.2 mV
+bumps to slice pins and top cells    2.0         12.6 mV
+Total per rail                       2.5         15.8 mV
+===================================  ==========  ============
+
+The bump spacing dominates the drop, so the top takes the larger share. The
+scaling estimate of the design review (DR-10) puts the top's drop at about
+2.1% with an unrefined strap pitch, so the M8 and M9 strap width and pitch
+are set by the first IR run to bring it below 2.0%.
+
+11. Timing budgets
+==================
+
+Setup is checked at SS with 5% OCV and 30 ps of uncertainty,
+hold at SS and FF with 8 ps. SLVT cells are capped at 25% a level and are
+never flip-flops, latches or clock gates, so the budgets below assume RVT and
+LVT logic.
+
+11.1 Core paths
+---------------
+
+The accumulate-and-forward step must close in one cycle between the nine
+memories. Its budget is given in the following table.
+
+================================================  ==========
+Item                                              Delay (ps)
+================================================  ==========
+memory clock-to-output, 218 ps with 10% derate    240
+wire from the memory's pins                       30
+operand mux                                       25
+32-bit add                                        250
+setup                                             30
+uncertainty                                       30
+Total                                             605
+Total with 5% OCV                                 about 630
+================================================  ==========
+
+The encoder, the multiplier and the requantizer stages are budgeted in the
+following table. Each line includes 100 ps of clock-to-output (or the 240 ps
+memory read), 30 ps of setup and 30 ps of uncertainty.
+
+===========================  ================================================  ==========
+Path                         Logic                                             Total (ps)
+===========================  ================================================  ==========
+encoder compare              40 wire, 150 subtract, 150 compare, 60 OR of 16   about 700
+multiply                     9x8 signed multiply, 650                          about 810
+requantizer stage 1          33-bit bias add, 260                              about 420
+requantizer stage 2          partial products and compression, 560             about 720
+requantizer stage 3          49-bit carry-propagate add, 330                   about 490
+requantizer stage 4          rounding add 330, shift 200, saturation 120       about 810
+===========================  ================================================  ==========
+
+The weight is selected and registered in the tap stage, so the multiply cycle
+holds only the multiplier. The longest stages leave about 150 ps after 5% OCV.
+All figures are estimates until the placed timing run.
+
+11.2 Top ports
+--------------
+
+The top's stream ports are registered at the pins with no logic between pin
+and register. The 400 ps input and output delays of ``in_*`` leave 570 ps
+inside the block after uncertainty, and the 450 ps of ``out_*`` leave 520 ps.
+These budgets hold between the NPU's registers and the port registers at the
+agreed insertion of section 9. APB ports take 5 ns of ``pclk`` and scan ports
+2 ns of the 5 ns shift clock.
+
+11.3 Slice ports
+----------------
+
+Every command input arrives from the repeater register in the band above the
+slice, and every result goes to one. The configuration bus runs from the
+register file at the east end of the band to all four slices, up to about
+330 um for ``u_slice0``, and the slices' scan chains run to the top's scan
+pins on the west edge, up to about 400 um for ``u_slice3``. The slice's port
+delays are derived from those top paths in the following table, with 100 ps
+of register clock-to-output at SS, 25 ps of setup, about 0.55 ps/um of
+repeated wire plus the fanout or the four-way select, and a 50 ps allowance
+for skew between the top's register and the slice's.
+
+=========================================================  =====  =====  =====  =====  ==========  ==========
+Ports                                                      Clk-Q  Wire   Skew   Setup  Delay (ps)  Share (ps)
+=========================================================  =====  =====  =====  =====  ==========  ==========
+``cmd_*``, ``rst_n`` (input)                               100    50     50            200         770
+``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``  100    220    50            370         600
+``res_valid``, ``res_data`` (output)                              75     50     25     150         820
+``cfg_rdata`` (output)                                            225    50     25     300         670
+``scan_in`` (input, shift)                                 2,000  250    50            2,300       2,670
+``scan_out`` (output, shift)                                      250    50     2,000  2,300       2,670
+=========================================================  =====  =====  =====  =====  ==========  ==========
+
+The slice's share is the clock period less the port delay and 30 ps of
+uncertainty. For the scan ports the top's own 2 ns budget takes the place of
+the register. The delays are given relative to the clock at the slice's
+registers, because the top balances its repeater registers to them, so the
+slice's constraints reference the ports to a clock whose latency is the
+slice's own insertion. Minimum port delays are 0, as at the top.
+``test_mode`` and ``scan_en`` are constant in each mode and have no budget.
+
+12. Reference model
+===================
+
+The bit-exact model ``model/tracery_model.py`` implements the arithmetic of
+section 1 and the stream rules of section 2.1 of the Tracery-DWC interface
+specification, in plain Python. Its self-test (``python3
+model/test_model.py``) compares the model with a direct convolution of the
+references, checks the requantizer at shifts of 0, 1 and 31 with the largest
+bias and multiplier, and reaches the accumulator bound of 147,456 (nine taps
+of -128 by -128). The testbench generates its expected output frames from the
+model.
