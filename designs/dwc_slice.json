@@ -7,9 +7,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tracery_dwc_tb",
     "files": [
@@ -21,16 +29,42 @@
       "tb/tracery_dwc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=sparse",
+      "+test=config",
+      "+test=framing",
+      "+test=requant",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tracery_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dwc_slice/config.mk", "sdc": ["constraints/dwc_slice_func.sdc"]},
-  "goal": {"figure": "utilisation_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dwc_slice/config.mk",
+    "sdc": [
+      "constraints/dwc_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

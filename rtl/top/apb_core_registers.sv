@@ -65,6 +65,12 @@ module apb_core_registers
   logic         clear_now;
   logic [31:0]  core_rdata;
 
+  logic [CHANNELS-1:0][7:0] threshold_table;
+  logic [SLICES-1:0][31:0]  slice_rdata;
+
+  assign thresholds  = threshold_table;
+  assign slice_rdata = cfg_rdata;
+
   // ---------------------------------------------------------------------------
   // Request capture
   // ---------------------------------------------------------------------------
@@ -110,7 +116,7 @@ module apb_core_registers
     if (is_ctrl) begin
       core_rdata[0] = ctrl_enable;
     end else if (is_threshold) begin
-      core_rdata[7:0] = thresholds[threshold_channel*8 +: 8];
+      core_rdata[7:0] = threshold_table[threshold_channel];
     end
   end
 
@@ -166,7 +172,7 @@ module apb_core_registers
       answer_rdata  <= core_rdata;
       answer_slverr <= refused;
     end else if (state == CORE_CFG_READ && read_wait == '0) begin
-      answer_rdata  <= cfg_rdata[slice_index*32 +: 32];
+      answer_rdata  <= slice_rdata[slice_index];
     end
   end
 
@@ -179,7 +185,7 @@ module apb_core_registers
       ctrl_enable    <= 1'b0;
       clear_request  <= 1'b0;
       weight_written <= 1'b0;
-      thresholds     <= '0;
+      threshold_table <= '0;
     end else begin
       clear_request <= clear_now;
 
@@ -194,7 +200,7 @@ module apb_core_registers
       end
 
       if (threshold_taken) begin
-        thresholds[threshold_channel*8 +: 8] <= command_wdata[7:0];
+        threshold_table[threshold_channel] <= command_wdata[7:0];
       end
     end
   end

@@ -79,6 +79,8 @@ module apb_regfile
   logic          frame_error_flag;
   logic [2:1]    irq_enable;
   logic          status_clear;
+  logic          ready_reg;
+  logic          irq_reg;
 
   // ---------------------------------------------------------------------------
   // Decode
@@ -90,6 +92,11 @@ module apb_regfile
                     || (word[9:8] == 2'b01 && word[3:0] < 4'(CFG_SHIFT + 1));
   assign setup_phase = apb_sel && !apb_enable;
   assign access_end  = apb_sel && apb_enable && apb_ready;
+
+  // Registered outputs are masked by the reset itself, so they fall at the
+  // edge that starts the reset and not one edge later.
+  assign apb_ready   = ready_reg && apb_rst_n;
+  assign irq         = irq_reg && apb_rst_n;
 
   always_comb begin
     unique case (word)
@@ -155,15 +162,15 @@ module apb_regfile
     if (!apb_rst_n) begin
       state      <= BRIDGE_IDLE;
       request    <= 1'b0;
-      apb_ready  <= 1'b0;
+      ready_reg  <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata  <= '0;
     end else begin
-      apb_ready  <= 1'b0;
+      ready_reg  <= 1'b0;
       apb_slverr <= 1'b0;
 
       if (state == BRIDGE_IDLE && setup_phase && !bridged) begin
-        apb_ready <= 1'b1;
+        ready_reg <= 1'b1;
         apb_rdata <= local_rdata;
       end
 
@@ -171,7 +178,7 @@ module apb_regfile
         if (!settle[1]) begin
           state <= BRIDGE_START;
         end else if (core_in_reset) begin
-          apb_ready  <= 1'b1;
+          ready_reg  <= 1'b1;
           apb_slverr <= 1'b1;
           apb_rdata  <= '0;
           state      <= BRIDGE_IDLE;
@@ -186,13 +193,13 @@ module apb_regfile
       if (state == BRIDGE_WAIT) begin
         if (core_in_reset) begin
           request    <= 1'b0;
-          apb_ready  <= 1'b1;
+          ready_reg  <= 1'b1;
           apb_slverr <= 1'b1;
           apb_rdata  <= '0;
           state      <= BRIDGE_IDLE;
         end else if (acknowledge_seen) begin
           request    <= 1'b0;
-          apb_ready  <= 1'b1;
+          ready_reg  <= 1'b1;
           apb_slverr <= answer_slverr;
           apb_rdata  <= answer_rdata;
           state      <= BRIDGE_IDLE;
@@ -267,7 +274,7 @@ module apb_regfile
       frame_done_flag  <= 1'b0;
       frame_error_flag <= 1'b0;
       irq_enable       <= '0;
-      irq              <= 1'b0;
+      irq_reg              <= 1'b0;
     end else begin
       frame_done_flag  <= frame_done_seen  || (frame_done_flag  && !(status_clear && apb_wdata[1]));
       frame_error_flag <= frame_error_seen || (frame_error_flag && !(status_clear && apb_wdata[2]));
@@ -276,7 +283,7 @@ module apb_regfile
         irq_enable <= apb_wdata[2:1];
       end
 
-      irq <= |({frame_error_flag, frame_done_flag} & irq_enable);
+      irq_reg <= |({frame_error_flag, frame_done_flag} & irq_enable);
     end
   end
 
