@@ -13,7 +13,7 @@ package tracery_pkg;
   localparam int SLICE_CHANNELS  = CHANNELS / SLICES;
 
   // Sizing
-  localparam int REQUANT_COUNT   = 2;
+  localparam int REQUANT_COUNT   = 1;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 16;
