@@ -3,9 +3,9 @@
    interface.rst  Ports, registers and observable behaviour
    ===========================================================================
 
-==================================
+===================================
 Tracery-DWC interface specification
-==================================
+===================================
 
 Tracery-DWC computes a 24x24x16 depthwise 3x3 convolution from temporal
 deltas. Positions enter on a 128-bit stream in raster order, the engine keeps
@@ -148,7 +148,22 @@ addresses, and ``apb_addr[1:0]`` is ignored. Registers marked *local* are
 answered in the ``pclk`` domain with no wait state. All others lie behind a
 request and acknowledge bridge into the core domain and are answered after a
 few ``pclk`` cycles of wait states. Unmapped addresses read as 0, and writes
-to them are ignored without error.
+to them are ignored without error. Writes to read-only registers and fields
+are ignored without error as well. ``apb_rdata`` changes only at the edge at
+which ``apb_ready`` rises, and holds its value between accesses.
+
+The wait states of one access are listed in the following table, for
+``clk`` at 1.0 GHz and ``pclk`` at 100 MHz. A testbench must accept 0 to 8.
+
+=================================================  ===========
+Access                                             Wait states
+=================================================  ===========
+local register or unmapped address                 0
+CTRL, THRESHOLD or slice register                  3 or 4
+bridged access right after another one             one more
+bridged access in the first cycles after a reset   up to 5
+bridged access while the core is seen in reset     0, with ``apb_slverr``
+=================================================  ===========
 
 The register map is given in the following table.
 
@@ -175,18 +190,21 @@ of each channel block are unmapped.
 ----------------
 
 A core reset sets CTRL, THRESHOLD and every slice register to 0. An APB reset
-sets STATUS and IRQ_ENABLE to 0.
+sets STATUS and IRQ_ENABLE to 0. WEIGHT reads back zero-extended.
 
 3.2 Refused writes
 ------------------
 
 A configuration write (THRESHOLD, WEIGHT, BIAS, MULT, SHIFT) and a CTRL write
 with CLEAR set are refused while ``CTRL.ENABLE`` is 1 or the engine is busy.
-A refused write changes nothing and ends with ``apb_slverr``. A CTRL write
+A refused write changes nothing and ends with ``apb_slverr``. In particular
+a refused WEIGHT write does not arm the CLEAR of section 3.3. A CTRL write
 with CLEAR at 0 is always taken. Reads are always taken.
 
 The engine is busy from the first accepted input of a frame until the
-transfer of that frame's last output beat, and while a CLEAR runs.
+transfer of that frame's last output beat, and while a CLEAR runs. The core's
+busy state rises 2 edges after the first accepted input and falls 2 edges
+after the last beat's transfer.
 
 3.3 CLEAR
 ---------
@@ -195,7 +213,12 @@ A CLEAR zeroes every accumulator and every reference, with ``in_ready`` at 0.
 It runs after every core reset, on a write of ``CTRL.CLEAR`` (taken as
 above), and on the first write that sets ``CTRL.ENABLE`` after a write to any
 WEIGHT register. When a write sets both CLEAR and ENABLE, the CLEAR runs
-first. A CLEAR lasts at most 200 cycles of ``clk``.
+first. A CLEAR runs from the core's register write that starts it, so
+``in_ready`` is 0 from that write until both the accumulators and the
+references are zero. It takes 195 cycles of ``clk``. After a core reset,
+``in_ready`` can rise 198 cycles after the first ``clk`` edge that samples
+``rst_n`` high. A testbench can take every CLEAR as done 300 cycles after it
+starts.
 
 3.4 Status and interrupt
 ------------------------
@@ -204,7 +227,10 @@ FRAME_DONE is set when the last output beat of a frame is transferred.
 FRAME_ERROR is set on an ``in_last`` mismatch (section 2.1). Both are sticky
 in the ``pclk`` domain and cleared by writing 1. A set and a clear in the same
 ``pclk`` cycle leave the bit set. Two events closer together than the bridge's
-synchronizers can record one set. ``irq`` is the OR of
+synchronizers can record one set. An event is recorded 2 to 4 ``pclk`` cycles
+after it happens in the core, or up to 64 ``clk`` cycles later when another
+event came just before it, and is never lost outside a reset. ``irq`` is the
+OR of
 ``STATUS[2:1] & IRQ_ENABLE[2:1]``, registered on ``pclk``. BUSY and
 CORE_RESET are the core's busy and reset states as seen through two-flop
 synchronizers, so they lag the core by up to three ``pclk`` cycles.
@@ -215,6 +241,10 @@ synchronizers, so they lag the core by up to three ``pclk`` cycles.
 Each domain has one active-low reset input, sampled by a two-flop
 synchronizer. A domain is in reset from the second rising edge of its clock
 after its reset input falls until the second rising edge after it rises.
+Outputs that a reset holds low (``in_ready``, ``out_valid``, ``apb_ready``,
+``irq``) are masked by the synchronized reset itself, so they fall at the edge
+at which the domain enters reset. An access or a transfer may start in the
+first cycle after that second edge.
 
 4.1 Core reset alone
 --------------------
@@ -230,7 +260,10 @@ core in reset.
 
 An APB access that starts less than four ``pclk`` cycles after the core
 leaves reset may end with ``apb_slverr`` or be taken. The order of the two
-outcomes is free, and a testbench must accept both.
+outcomes is free, and a testbench must accept both. An access answered
+without error took effect exactly once. One answered with ``apb_slverr`` took
+no effect, except a write that the core took just before a core reset, which
+that reset undoes.
 
 4.2 APB reset alone
 -------------------
@@ -238,7 +271,11 @@ outcomes is free, and a testbench must accept both.
 While the APB side is in reset, ``apb_ready`` and ``irq`` are 0 and the core
 goes on with its frame and readout. An access that the bridge had already
 passed to the core completes there, and its answer is dropped. ``presetn``
-must stay low for at least 4 periods of ``pclk``.
+must stay low for at least 4 periods of ``pclk``. After an APB reset the
+bridge takes the core as in reset until its synchronizer shows otherwise, so
+STATUS.CORE_RESET reads 1 and core and slice accesses end with ``apb_slverr``
+for up to 3 ``pclk`` cycles. FRAME_DONE and FRAME_ERROR events raised before
+the first ``pclk`` edge after an APB reset ends are dropped.
 
 4.3 Both resets
 ---------------
@@ -249,14 +286,28 @@ length holds for its own reset.
 5. Throughput
 =============
 
-The event queue issues one EVENT every two cycles at most. A fully changed
-frame that starts with the engine idle gives its first output beat at most
-1,200 cycles after its first input is accepted (``FIGURE frame_cycles``). With
-``out_ready`` held at 1, a frame's readout lasts ``2,304 / REQUANT_COUNT``
-cycles plus a few (``FIGURE readout_cycles``), and the product of that figure
-and ``REQUANT_COUNT`` is at most 2,400. Sustained full frames follow each
-other every ``frame_period`` cycles, about ``1,152 + 2,304 / REQUANT_COUNT``
-plus the pipeline.
+The event queue issues one EVENT every two cycles at most, the first one 4
+edges after its input is accepted. The first READ follows the last EVENT of a
+frame by 2 cycles, READs are issued at exactly ``REQUANT_COUNT / 4`` per cycle
+while the gather has credits, and the next frame's first EVENT follows the
+last READ by 2 cycles. Input is accepted during a readout until 8 positions
+are waiting.
+
+The throughput figures printed by the testbench's workload are defined in the
+following table, with the limits that apply to them.
+
+=====================  ===============================================  ==========================
+Figure                 Counted                                          Limit
+=====================  ===============================================  ==========================
+``frame_cycles``       edge of the first accepted input to the edge of  at most 1,200
+                       the first output transfer, on a fully changed
+                       frame that starts with the engine idle
+``readout_cycles``     first to last output transfer of a frame, plus   times ``REQUANT_COUNT``,
+                       1, with ``out_ready`` held at 1                  at most 2,400
+``frame_period``       first output transfers of two sustained full     about 1,152 + 2,304 /
+                       frames                                           ``REQUANT_COUNT``
+``requantizers``       ``INFO.REQUANT_COUNT``                           1 to 4
+=====================  ===============================================  ==========================
 
 6. Slice ports
 ==============
@@ -305,16 +356,32 @@ has no ready.
 The sender keeps these spacings, measured between edges 0:
 
 * at least 2 cycles between an EVENT and any command before or after it;
-* READs one a cycle at most, and on average no faster than
-  ``REQUANT_COUNT / 4`` per cycle;
+* READs one a cycle at most, and at least 2 cycles apart when their positions
+  lie in the same bank (row mod 3 and column mod 3 equal), which READs of
+  consecutive positions never do;
+* a READ backlog ``b`` of at most 16, where ``b`` starts at 0 after reset and
+  at every edge becomes ``b - min(b, REQUANT_COUNT)``, plus 4 when a READ is
+  taken at that edge;
 * at least 130 cycles after a CLEAR before the next command.
+
+``READ_LATENCY`` is ``9 + ceil(b / REQUANT_COUNT)`` cycles, with ``b`` taken
+just after the READ's edge 0. At the top's READ pacing it is 13, 11, 11 and 10
+cycles for ``REQUANT_COUNT`` 1 to 4. CLEAR writes word ``i`` of every bank at
+edge ``4 + i``. READs taken before a CLEAR return the values from before it.
+The slice registers ``rst_n`` once, so it takes commands and configuration
+writes from the second edge at which ``rst_n`` is sampled high. With
+``test_mode`` at 1 ``rst_n`` acts directly. After reset ``res_data`` and
+``cfg_rdata`` are 0, and ``res_data`` keeps its last result between
+pulses.
 
 6.2 Configuration
 -----------------
 
 ``cfg_addr`` is a word address ``16 * k + word`` for local channel ``k``,
 where ``word`` 0 to 8 is ``WEIGHT[3i+j]``, 9 is BIAS, 10 is MULT and 11 is
-SHIFT. Other addresses read 0 and ignore writes. A write with ``cfg_valid``
-and ``cfg_write`` at 1 takes effect at the edge that samples it. A read with
-``cfg_valid`` at 1 and ``cfg_write`` at 0 presents its data on ``cfg_rdata``
-from the next edge on, and holds it until the next read.
+SHIFT. Other addresses (``cfg_addr[7:6]`` not 0, or word 12 to 15) read 0
+and ignore writes. A write with ``cfg_valid`` and ``cfg_write`` at 1 takes
+effect at the edge that samples it. A read with ``cfg_valid`` at 1 and
+``cfg_write`` at 0 loads ``cfg_rdata`` at the edge that samples it, and the
+value holds until the next read. The register file takes ``cfg_rdata`` 5 edges
+after it raises ``cfg_valid``, across one repeater stage each way.

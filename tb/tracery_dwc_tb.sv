@@ -26,7 +26,7 @@ module tracery_dwc_tb;
 
   localparam int     APB_WAIT_LIMIT  = 40;
   localparam int     CLEAR_CYCLES    = 300;
-  localparam int     IDLE_LIMIT      = 60000;
+  localparam int     IDLE_LIMIT      = 200000;
   localparam int     STATUS_MARGIN   = 60;
   localparam int     WAIT_LIMIT      = 20000;
 
@@ -62,6 +62,7 @@ module tracery_dwc_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
+  localparam int READY_SPARSE = 3;
 
   // APB outcomes
   localparam int EXPECT_OK     = 0;
@@ -297,10 +298,16 @@ module tracery_dwc_tb;
   bit           output_waiting = 1'b0;
   logic [128:0] output_held;
 
+  // Sparse mode takes one beat in 16, so the result FIFO stays full while
+  // new results arrive behind the beat that was taken.
+  int ready_phase = 0;
+
   always @(posedge clk) begin
+    ready_phase <= (ready_phase + 1) % 16;
     case (ready_mode)
       READY_HIGH:   out_ready <= 1'b1;
       READY_RANDOM: out_ready <= chance(READY_STREAM, ready_percent);
+      READY_SPARSE: out_ready <= ready_phase == 0;
       default:      out_ready <= 1'b0;
     endcase
   end
@@ -477,6 +484,15 @@ module tracery_dwc_tb;
     else if ((data & mask) !== (value & mask))
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
   endtask
+
+  // apb_rdata changes only with apb_ready
+  logic [31:0] rdata_seen = '0;
+
+  always @(posedge pclk) begin
+    if (apb_reset_acted && presetn && apb_reset_pipe == 2'b11 && !apb_ready && apb_rdata !== rdata_seen)
+      fail($sformatf("apb_rdata changed from %h to %h without apb_ready", rdata_seen, apb_rdata));
+    rdata_seen = apb_rdata;
+  end
 
   // irq stays low with both enables cleared
   always @(posedge pclk) begin
@@ -1144,7 +1160,10 @@ module tracery_dwc_tb;
     case (test_name)
       "workload":    test_workload();
       "random":      test_random();
-      "sparse":      run_to_end();
+      "sparse": begin
+        ready_mode = READY_SPARSE;
+        run_to_end();
+      end
       "config":      test_config();
       "framing":     test_framing();
       "requant":     test_requant();
