@@ -39,3 +39,34 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# ------------------------------------------------------------------------------
+# Port budgets, derived from the top's repeater stages
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.3]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.3]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.19]
+output_ns = [-0.05, 0.12]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0

@@ -36,6 +36,14 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Hardened slice
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "dwc_slice"
+lef  = "build/tracery_dwc/views/dwc_slice.lef"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -44,3 +52,23 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# ------------------------------------------------------------------------------
+# Port budgets that the specification's limits leave to each mode
+# ------------------------------------------------------------------------------
+
+# Scan ports in function mode, where scan_en is 0 and they reach only the
+# scan inputs of the first flops of the chains.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Every other port in scan shift, at 2 ns of the 5 ns shift clock as for
+# the scan ports themselves.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
