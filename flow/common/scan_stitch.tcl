@@ -1,0 +1,171 @@
+# ==============================================================================
+# scan_stitch.tcl  Scan chains stitched by location after global placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc port_bits { block base } {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp "^${base}\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> index] } {
+      lappend bits [list $index $bterm]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $bits] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# Clock root of a flop, through clock gates and clock buffers
+proc clock_root { net } {
+  set seen {}
+  while { $net != "NULL" && [lsearch $seen [$net getName]] < 0 } {
+    lappend seen [$net getName]
+    if { [llength [$net getBTerms]] > 0 } {
+      return [$net getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" || ![regexp {^(ICG|BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+
+set scan_in  [port_bits $block $::env(SCAN_IN_PORTS)]
+set scan_out [port_bits $block $::env(SCAN_OUT_PORTS)]
+if { [llength $scan_in] == 0 || [llength $scan_in] != [llength $scan_out] } {
+  utl::error FLW 950 "scan ports: [llength $scan_in] inputs, [llength $scan_out] outputs"
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [[$inst findITerm SI] getNet] != "NULL" } {
+    utl::error FLW 951 "[$inst getName] is already stitched"
+  }
+  dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+
+set flop_count 0
+dict for {root flops} $domains {
+  incr flop_count [llength $flops]
+}
+
+# ------------------------------------------------------------------------------
+# Chains for each clock
+# ------------------------------------------------------------------------------
+
+# Chains go to the clocks in proportion to their flops, at least one each.
+set chain_count [llength $scan_in]
+set limit       $::env(SCAN_MAX_LENGTH)
+set shares      [dict create]
+set given       0
+dict for {root flops} $domains {
+  set share [expr { max(1, int(floor($chain_count * [llength $flops] / double($flop_count)))) }]
+  dict set shares $root $share
+  incr given $share
+}
+while { $given < $chain_count } {
+  set busiest ""
+  dict for {root flops} $domains {
+    set load [expr { [llength $flops] / double([dict get $shares $root]) }]
+    if { $busiest == "" || $load > $busiest_load } {
+      set busiest $root
+      set busiest_load $load
+    }
+  }
+  dict incr shares $busiest
+  incr given
+}
+if { $given > $chain_count } {
+  utl::error FLW 952 "[dict size $domains] clocks need more than $chain_count chains"
+}
+
+# Flops run in a serpentine over bands of rows, so each chain stays compact.
+set band [expr { round($::env(SCAN_BAND_HEIGHT) * $dbu) }]
+set sync_pattern [expr { [info exists ::env(SCAN_SYNC_FIRST_STAGE)] ? $::env(SCAN_SYNC_FIRST_STAGE) : "" }]
+set chain 0
+set longest 0
+dict for {root flops} $domains {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $band }]
+    set key [expr { $row % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+
+  set share  [dict get $shares $root]
+  set length [expr { int(ceil([llength $ordered] / double($share))) }]
+  if { $length > $limit } {
+    utl::error FLW 953 "clock $root: $length flops a chain, limit $limit"
+  }
+
+  for { set k 0 } { $k < $share } { incr k } {
+    set members [lrange $ordered [expr { $k * $length }] [expr { ($k + 1) * $length - 1 }]]
+    if { [llength $members] == 0 } {
+      utl::error FLW 954 "clock $root: chain $k is empty"
+    }
+
+    # A chain must not end on a synchronizer's first stage.
+    if { $sync_pattern != "" && [string match $sync_pattern [[lindex $members end] getName]] } {
+      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [[lindex $scan_in $chain] getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+        $output connect $previous
+      }
+    }
+
+    # The scan output was tied low in the RTL, and the chain's end now drives it.
+    set out_port [lindex $scan_out $chain]
+    set tie_net  [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 &&
+         [llength [$tie_net getITerms]] == 1 } {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+
+    set longest [expr { max($longest, [llength $members]) }]
+    incr chain
+  }
+}
+
+utl::info FLW 955 "stitched $flop_count scan flops into $chain chains over [dict size $domains] clocks, longest $longest"

@@ -1,0 +1,104 @@
+# ==============================================================================
+# top.mk  Top flow targets through placement
+# ==============================================================================
+
+TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT   := $(abspath $(TOP_MK_DIR)/..)
+TOP_COMMON := $(TOP_MK_DIR)/common
+FLOW_HOME  ?= /opt/orfs/flow
+
+# ------------------------------------------------------------------------------
+# Top locations
+# ------------------------------------------------------------------------------
+
+TOP_CONFIG  := $(TOP_MK_DIR)/tracery_dwc/config.mk
+TOP_OUT     := $(TOP_ROOT)/build/tracery_dwc
+TOP_RESULTS := $(TOP_OUT)/results/asap7/tracery_dwc/base
+TOP_STAMPS  := $(TOP_OUT)/stamps
+TOP_LOGS    := $(TOP_OUT)/stage_logs
+TOP_VIEWS   := $(TOP_OUT)/views
+TOP_PLACED  := $(TOP_OUT)/tracery_dwc_placed.odb
+
+TOP_SDC       ?= $(TOP_ROOT)/constraints/tracery_dwc_func.sdc
+TOP_SLICE_SDC ?= $(TOP_ROOT)/constraints/dwc_slice_func.sdc
+TOP_SLICE_ODB ?= $(TOP_ROOT)/build/dwc_slice/dwc_slice_placed.odb
+
+# The cell restrictions are the slice flow's, given on make's command line.
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_OUT) \
+           TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+TOP_RTL := $(TOP_ROOT)/rtl/tracery_pkg.sv \
+           $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
+           $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
+           $(TOP_ROOT)/rtl/tracery_dwc.sv
+
+TOP_COMMON_INPUTS := $(TOP_MK_DIR)/top.mk $(TOP_CONFIG) $(TOP_SDC) \
+                     $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl
+
+TOP_VIEW_INPUTS := $(TOP_MK_DIR)/top.mk $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) \
+                   $(TOP_MK_DIR)/tracery_dwc/slice_views.tcl \
+                   $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl
+
+TOP_SYNTH_INPUTS := $(TOP_COMMON_INPUTS) $(TOP_RTL) $(TOP_STAMPS)/views
+
+TOP_FLOORPLAN_INPUTS := $(TOP_COMMON_INPUTS) $(TOP_STAMPS)/synth \
+                        $(TOP_MK_DIR)/tracery_dwc/pins.tcl \
+                        $(TOP_MK_DIR)/tracery_dwc/macros.tcl \
+                        $(TOP_MK_DIR)/tracery_dwc/pdn.tcl \
+                        $(TOP_COMMON)/scan_swap.tcl \
+                        $(TOP_COMMON)/tapcell.tcl \
+                        $(TOP_COMMON)/check_grid.tcl
+
+TOP_PLACE_INPUTS := $(TOP_COMMON_INPUTS) $(TOP_STAMPS)/floorplan \
+                    $(TOP_MK_DIR)/tracery_dwc/test_pin_trees.tcl
+
+TOP_REPORT_INPUTS := $(TOP_STAMPS)/place $(TOP_MK_DIR)/tracery_dwc/report_placed.tcl
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: top-views top-synth top-floorplan top-place top-place-stage
+
+# The slice's abstract and its timing views at both corners, one session each,
+# from the slice's placed database.
+top-views:
+	$(TOP_COMMON)/run_stage.sh $(TOP_STAMPS)/views $(TOP_LOGS)/views.log \
+	  "$(TOP_VIEW_INPUTS)" "" \
+	  "$(TOP_VIEWS)/dwc_slice.lef $(TOP_VIEWS)/dwc_slice_slow.lib $(TOP_VIEWS)/dwc_slice_fast.lib" \
+	  bash -c 'for corner in slow fast; do \
+	             $(TOP_ORFS) SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(TOP_SLICE_SDC) \
+	               VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=slice_views_$$corner \
+	               RUN_SCRIPT=$(TOP_MK_DIR)/tracery_dwc/slice_views.tcl run || exit 1; \
+	           done'
+
+top-synth: top-views
+	$(TOP_COMMON)/run_stage.sh $(TOP_STAMPS)/synth $(TOP_LOGS)/synth.log \
+	  "$(TOP_SYNTH_INPUTS)" "$(DONT_USE_SYNTH)" "$(TOP_RESULTS)/1_synth.odb" \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(TOP_COMMON)/run_stage.sh $(TOP_STAMPS)/floorplan $(TOP_LOGS)/floorplan.log \
+	  "$(TOP_FLOORPLAN_INPUTS)" "$(DONT_USE_PLACE)" "$(TOP_RESULTS)/2_floorplan.odb" \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-floorplan
+
+# Pins are placed at the floorplan, so the I/O placer keeps the floorplan's
+# variables and skips its own pin placement.
+top-place-stage: top-floorplan
+	$(TOP_COMMON)/run_stage.sh $(TOP_STAMPS)/place $(TOP_LOGS)/place.log \
+	  "$(TOP_PLACE_INPUTS)" "$(DONT_USE_PLACE)" "$(TOP_PLACED)" \
+	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" KEEP_VARS=1 do-place \
+	           && cp $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)'
+
+top-place: top-place-stage
+	$(TOP_COMMON)/run_stage.sh $(TOP_STAMPS)/place_report $(TOP_LOGS)/place_report.log \
+	  "$(TOP_REPORT_INPUTS)" "" "$(TOP_OUT)/reports/asap7/tracery_dwc/base/3_placed_timing.rpt" \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" KEEP_VARS=1 \
+	    RUN_LOG_NAME_STEM=3_report_placed \
+	    RUN_SCRIPT=$(TOP_MK_DIR)/tracery_dwc/report_placed.tcl run

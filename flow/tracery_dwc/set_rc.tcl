@@ -1,0 +1,10 @@
+# ==============================================================================
+# set_rc.tcl  Layer parasitics of the top with grid layers
+# ==============================================================================
+
+source $::env(FLOW_COMMON)/set_rc.tcl
+
+# The platform gives M8 and M9 no resistance, and the flow's drop analysis
+# stops on the top's straps there. The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03

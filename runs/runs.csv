@@ -1,0 +1,18 @@
+run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,utilization %,commit
+slice_r01a_synth_requant2,dwc_slice,synthesis,n/a,n/a,n/a,n/a,n/a,3962.7,n/a,uncommitted
+slice_r01b_synth_requant1,dwc_slice,synthesis,n/a,n/a,n/a,n/a,n/a,3472.5,n/a,uncommitted
+slice_r02_floorplan_slivers,dwc_slice,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+slice_r03a_place_first,dwc_slice,placement,-0.074,-6.316,-0.008,n/a,n/a,4581,52.0,uncommitted
+slice_r03b_place_repair,dwc_slice,placement,-0.032,-0.545,-0.005,n/a,n/a,4594,52.0,uncommitted
+slice_r04a_place_requant1_wide,dwc_slice,placement,-0.010,-0.030,-0.004,n/a,n/a,3906,47.1,uncommitted
+slice_r04b_place_derived,dwc_slice,placement,-0.012,-0.042,-0.005,0,n/a,3930,51.9,uncommitted
+slice_r03c_place_derived_sdc,dwc_slice,placement,-0.007,-0.025,-0.006,0,n/a,3905,51.7,uncommitted
+top_r01_constraints,both,early sign-off (sdc),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top_r02a_synth_requant2,tracery_dwc,synthesis,n/a,n/a,n/a,n/a,n/a,2410.3,n/a,uncommitted
+top_r02b_synth_requant1,tracery_dwc,synthesis,n/a,n/a,n/a,n/a,n/a,2081.7,n/a,uncommitted
+top_r02c_floorplan,tracery_dwc,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top_r03a_place_first,tracery_dwc,placement,-0.050,-0.050,-0.013,0,n/a,n/a,n/a,uncommitted
+top_r03b_place_test_pins_free,tracery_dwc,global placement (RSZ-2008),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top_r03c_place_tree_legalize,tracery_dwc,detailed placement (DPL-0036),n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+top_r03d_place_test_trees,tracery_dwc,placement,0.009,0.000,-0.013,0,n/a,2463.6,63.4,uncommitted
+slice_r03d_place_pin_groups,dwc_slice,placement,-0.003,-0.010,-0.004,0,n/a,3905,51.7,uncommitted
