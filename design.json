@@ -61,7 +61,8 @@
   "model": "model/tracery_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dwc_slice"
   ],
   "platform": "asap7",
   "flow": {
