@@ -38,7 +38,7 @@ Accumulator                        INT32, magnitude at most 147,456
 Event rate                         one EVENT every 2 cycles
 Fully changed frame                at most 1,200 cycles, input to first output
 Readout                            2,304 / ``REQUANT_COUNT`` cycles
-Requantizers per slice             ``REQUANT_COUNT`` = 2 (1 to 4 accepted)
+Requantizers per slice             ``REQUANT_COUNT`` = 1 (1 to 4 accepted)
 Memories                           39 (36 of 128x64, 3 of 256x128)
 Cells, estimated                   28,000 per slice, 16,000 in the top
 =================================  ==========================================
@@ -354,8 +354,10 @@ REQUANT_COUNT    readout_cycles      frame_period (cycles)
 4                576                 about 1,730
 ===============  ==================  ======================
 
-The frame period of about 2,310 cycles at the planned count gives about
-430,000 frames a second. ``frame_cycles`` is counted on a frame that starts
+``REQUANT_COUNT`` is set to 1, the count whose slice comes nearest the
+28,000-cell estimate at the first synthesis (section 8.1). The bench measures
+a ``readout_cycles`` of 2,301 and a ``frame_period`` of 3,454 cycles at that
+count, about 290,000 frames a second. ``frame_cycles`` is counted on a frame that starts
 idle, because in sustained streaming a frame's first input waits behind the
 previous readout.
 
@@ -365,10 +367,15 @@ previous readout.
 8.1 Slice
 ---------
 
-A slice holds about 28,000 cells and nine accumulator banks. Taking a mean
-cell area of 0.17 um2 (flops at 0.29 um2 and a majority of small gates) gives
-about 4,760 um2 of cells. With 2,528 um2 of memories the slice needs 14,000
-um2 for 52% utilization, and it is made 78 x 180 um (14,040 um2).
+A slice holds nine accumulator banks and about 28,000 cells. The first
+synthesis in the flow gave 31,519 cells with two requantizers and 26,965
+with one, so ``REQUANT_COUNT`` is 1. That netlist has 3,472.5 um2 of cells
+and 3,371 flops, next to 2,528 um2 of memories. Utilization is counted as
+the standard cells, taps and memories over the core area, measured at
+placement, where scan flops, repair buffers and taps have been added. At 52%
+the core is about 12,800 um2. The height is set by the west column of five
+memories, so the slice is made 71.172 x 180.090 um (12,817 um2), and the
+placed slice measures 51.7%.
 
 The nine memories stand in two columns flush with the slice's west and east
 edges, five and four, with their pin edges facing the center. Five macros
@@ -392,15 +399,15 @@ derived in the following table.
 ====================================================  ===========
 Item                                                  Size (um)
 ====================================================  ===========
-west column (encoder and three reference memories)    75
-four slices                                           4 x 78
-three channels between slices                         3 x 12
-core margin, west and east                            2 x 3.5
-Width                                                 430
+west column (encoder and three reference memories)    112.3
+four slices                                           4 x 71.2
+three channels between slices                         3 x 10.9
+core margin, east                                     0.54
+Width                                                 430.272
 slices                                                180
-north band (queue, repeaters, gather, registers)      30
-core margin, south and north                          2 x 2.5
-Height                                                215
+north band (queue, repeaters, gather, registers)      about 34
+core margin, south and north                          2 x 0.54
+Height                                                215.136
 ====================================================  ===========
 
 The three reference memories stand upright side by side at the top of the
@@ -408,11 +415,13 @@ west column under the input pins, 50 um wide in all, with their pins facing
 the encoder logic. The north band holds the queue and the broadcast
 repeaters, the register file at its east end beside the APB pins, and the
 gather under the output pins. The channels carry no signal, because every
-slice pin faces the band, and they are kept at the 12 um limit. The outline
+slice pin faces the band. They are 10.9 um wide, inside the 12 um limit, and
+the top's floorplan script stops on a wider one. The outline
 is re-derived from the first synthesis and fixed at RTL freeze.
 
-The top's region has about 26,800 um2 for about 2,700 um2 of cells and
-4,200 um2 of memories. Its size is set by the memory column and by the
+The height, and with it the 2:1 width, is set by the slices, so the west
+column comes out at 112.3 um, wider than the 75 um that the encoder needs.
+The top's own region holds about 14,900 cells and 4,200 um2 of memories. Its size is set by the memory column and by the
 band's wiring, not by its cell count.
 
 The pin sides are given in the following table.
