@@ -102,3 +102,14 @@ top-place: top-place-stage
 	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" KEEP_VARS=1 \
 	    RUN_LOG_NAME_STEM=3_report_placed \
 	    RUN_SCRIPT=$(TOP_MK_DIR)/tracery_dwc/report_placed.tcl run
+
+# ------------------------------------------------------------------------------
+# Placement picture of the top, outside CI
+# ------------------------------------------------------------------------------
+
+.PHONY: top-picture
+
+top-picture: top-place
+	openroad -python -exit -no_splash $(FLOW_COMMON)/layout_image.py \
+	  $(PROJECT_ROOT)/build/tracery_dwc/tracery_dwc_placed.odb $(PROJECT_ROOT)/doc/img/top_placed.png \
+	  "encoder=^u_encoder" "queue=^u_queue" "gather=^u_gather" "regfile=^u_regfile" "links=^g_link"

@@ -29,6 +29,11 @@ COLOURS = {
     "command": 0xffff00,
     "config": 0x30ff30,
     "readout": 0xff9000,
+    "encoder": 0xff3030,
+    "queue": 0x30ff30,
+    "gather": 0x00c0c0,
+    "regfile": 0xffff00,
+    "links": 0xff9000,
     "other": 0xd0d0d0,
 }
 

@@ -11,8 +11,10 @@ top `tracery_dwc` with four hardened copies of the partition `dwc_slice`
 
 ![Placed top: three reference memories in the west column, four slices along the south edge, queue and gather in the north band](doc/img/top_placed.png)
 
-The picture is the placed top of the run recorded in the top placement run
-record (slices and memories grey, encoder red, queue green, gather blue).
+The picture is the placed top of the top placement run record, drawn by
+`make top-picture`: slices and reference memories in blue, supply straps in
+brown, standard cells in grey. The placed slice is in
+`doc/img/slice_placed.png`.
 
 ## Status
 
@@ -26,15 +28,15 @@ yet.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,965 with `REQUANT_COUNT` 1 (31,519 with 2) | slice synthesis run record |
-| Top cells, first synthesis | about 16,000 (ceiling 32,000) | 14,857 own cells | top synthesis in the top placement run record |
+| Top cells, first synthesis | about 16,000 (ceiling 32,000) | 14,857 own cells (16,795 with `REQUANT_COUNT` 2) | top synthesis and floorplan run record |
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
 | frame_period (sustained) | recorded | 3,454 | bench `+test=workload` |
 | Bench runs on the RTL | all pass | 10 of 10 | `signoff run --only bench`, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 27 of 30, control passed; slice passed | `signoff run --only mutants` |
-| Slice placed setup WNS at SS | no worse than -50 ps | -7 ps (TNS -25 ps) | slice placement run record |
-| Top placed setup WNS at SS | no worse than -50 ps | +8.8 ps | top placement run record |
+| Slice placed setup WNS at SS | no worse than -50 ps | -2.7 ps (TNS -10.0 ps) | slice CI checks run record |
+| Top placed setup WNS at SS | no worse than -50 ps | -13.8 ps (TNS -13.8 ps), on `out_valid` only | top placement run record |
 | Slice utilization | 52% | 51.7% at placement | slice placement run record |
 | Outline | 2:1, long side east-west | 430.272 x 215.136 um | top floorplan |
 | Slice outline | 52% utilization | 71.172 x 180.090 um | slice floorplan run record |
@@ -44,7 +46,8 @@ yet.
 | SLVT share | at most 25% per level | not run | |
 | DRC, LVS | clean | not run | |
 
-Open items are listed in `signoff/pending`. Figures that rest on the
+The placed figures come from the flow at commit 3dbe80d, on the RTL of
+commit 60c3c9c. Open items are listed in `signoff/pending`. Figures that rest on the
 memories' typical-only Liberty models carry a 10% derate and are estimates.
 
 ## Layout of the repository
