@@ -79,29 +79,33 @@ The legalizer may now move a cell 1,000 sites and 200 rows, which covers the
 ==========
 
 The figures before and after the change are listed in the following table.
+The last column is the same flow after the slice flow wrote a new placed
+database, from which ``make top-views`` wrote new slice views.
 
-==================================  ============  ============
-Figure                              First         Test trees
-==================================  ============  ============
-Setup WNS at SS (ps)                -49.9         +8.8
-Setup TNS at SS (ps)                -49.9         0
-Hold WNS, ideal clocks (ps)         -13.4         -13.3
-Slew violations                     several       9
-Global routing overflow             0             0
-Standard cells                      n/a           15,683
-Standard-cell area (um2)            n/a           2,463.6
-Utilization, cells, taps, macros    n/a           63.4%
-Cell density outside macros         n/a           6.8%
-==================================  ============  ============
+==================================  ============  ============  ============
+Figure                              First         Test trees    New views
+==================================  ============  ============  ============
+Setup WNS at SS (ps)                -49.9         +8.8          -13.8
+Setup TNS at SS (ps)                -49.9         0             -13.8
+Hold WNS, ideal clocks (ps)         -13.4         -13.3         -13.6
+Slew violations                     several       9             8
+Global routing overflow             0             0             not run
+Standard cells                      n/a           15,683        15,654
+Standard-cell area (um2)            n/a           2,463.6       2,455.2
+Utilization, cells, taps, macros    n/a           63.4%         63.4%
+Cell density outside macros         n/a           6.8%          6.8%
+==================================  ============  ============  ============
 
 The first column is from the slice of 78.08 um and ``REQUANT_COUNT`` 2. The
-worst setup paths after the change are listed below.
+worst setup paths of the last run are listed below. ``out_valid`` is the only
+failing endpoint, and the spread between the last two runs (22 ps) is that of
+the placement.
 
 .. code-block:: text
 
-   out_valid (output)                    520.00  511.26    8.74 (MET)
-   u_encoder/count_word[7]$_SDFFE_PN0P_/D 941.28  907.97   33.31 (MET)
-   u_encoder/entry_event$_SDFF_PN0_/D    946.03  903.71   42.33 (MET)
+   out_valid (output)                    520.00  533.82  -13.82 (VIOLATED)
+   u_encoder/entry_event$_SDFF_PN0_/D    946.28  914.21   32.07 (MET)
+   u_encoder/count_word[7]$_SDFFE_PN0P_/D 941.37  899.61   41.76 (MET)
 
 ``out_valid`` and ``in_ready`` are the output register ANDed with the
 synchronized core reset, which comes from the south-west corner through the
@@ -120,8 +124,8 @@ routing found no overflow on any layer.
 - The four slices' ``scan_en`` pins carry 4,171 fF each in the slice's
   view, because the slice's own scan enable has no tree yet. Their leaves
   read about 5,000 ps of slew. The slice needs the same tree.
-- Four ``cfg_addr`` repeater inputs (up to 380 ps) and one repair buffer
-  (323 ps) are still over the 320 ps slew limit at placement.
+- Four ``cfg_addr`` repeater inputs (up to 387 ps) are still over the
+  320 ps slew limit at placement.
 - Chains are not stitched, so scan inputs are unconstrained in this run.
 - The slice view has no clock tree, so the top's paths to and from the slices
   are timed with ideal slice clocks.
