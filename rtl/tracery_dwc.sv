@@ -196,6 +196,7 @@ module tracery_dwc
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (input_rst_n),
+    .scan_en        (scan_en),
     .in_data        (in_data),
     .in_last        (in_last),
     .in_valid       (in_valid),

@@ -27,7 +27,10 @@ add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -o
 # Doubling both moved the drop only from 0.557% to 0.537%, and M7 at 1,088 nm
 # broke that limit.
 add_pdn_stripe -grid slice -layer M6 -width 0.576 -spacing 0.096 -pitch 4.320 -offset 2.160
-add_pdn_stripe -grid slice -layer M7 -width 0.640 -spacing 0.352 -pitch 8.640 -offset 4.320
+# The top's M8 straps drop onto the M7 pins through vias at each crossing.
+# M7 is at the deck's widest, so the pins are added, not widened: at half
+# the first run's pitch, twice as many vias carry the top's current in.
+add_pdn_stripe -grid slice -layer M7 -width 0.640 -spacing 0.352 -pitch 4.320 -offset 2.160
 
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

@@ -5,6 +5,7 @@
 module accum_bank (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   // Tap stage
   input  logic              tap_valid,
@@ -131,6 +132,7 @@ module accum_bank (
 
   accum_sram u_sram (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),

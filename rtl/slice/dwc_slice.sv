@@ -173,6 +173,7 @@ module dwc_slice
     accum_bank u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .tap_valid     (command_valid),
       .tap_word      (tap_word[b]),
       .tap_write     (tap_write[b]),

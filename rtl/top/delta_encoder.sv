@@ -11,6 +11,7 @@ module delta_encoder
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_rst_n,
+  input  logic                  scan_en,
 
   // Input stream
   input  logic [CHANNELS*8-1:0] in_data,
@@ -249,12 +250,13 @@ module delta_encoder
                                 :                 a_word;
 
     ref_sram u_ref_sram (
-      .clk        (clk),
-      .enable     (bank_enable[b]),
-      .write      (bank_write_enable[b]),
-      .address    (bank_address[b]),
-      .write_data (write_data),
-      .read_data  (bank_read_data[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (bank_enable[b]),
+      .write       (bank_write_enable[b]),
+      .address     (bank_address[b]),
+      .write_data  (write_data),
+      .read_data   (bank_read_data[b])
     );
 
     // Positions p, p+1 and p+2 lie in different banks, and the clear runs

@@ -4,6 +4,7 @@
 
 module ref_sram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,8 +12,19 @@ module ref_sram (
   output logic [127:0] read_data
 );
 
+  // The clock pin runs only in the cycles that read or write. The memory's
+  // Liberty charges its clock energy at every edge.
+  logic memory_clock;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (memory_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
