@@ -20,6 +20,7 @@ include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk
 include scripts/signoff.mk
+include scripts/kit_update.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and vectors

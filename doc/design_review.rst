@@ -104,7 +104,8 @@ The findings are listed in the following table.
        drop from the bumps to the slice pins scales to about 2.1%, over the
        top's planned 1.7%.
      - medium
-     - The 2.5% per rail is split as 0.5% in the slice and 2.0% at the top.
+     - The 2.5% per rail is split as 0.5% in the slice and 2.0% at the top,
+       changed to 0.4% and 2.1% by DR-16.
      - first IR run
    * - DR-11
      - With three requantizers and a READ every two cycles, the readout takes
@@ -138,3 +139,64 @@ The findings are listed in the following table.
        end-of-frame mark, 576 output beats, FRAME_DONE, and a frame boundary
        for ``CTRL.ENABLE``.
      - ``+test=framing``
+
+2. Changes after the first full pass
+====================================
+
+The first routed runs of both levels (slice run 7, top run 5) led to four
+changes of the plan: gated memory clocks, a new top grid, a wider clock trunk
+with an insertion reserve, and the ECO for the kit update. The changes were
+reviewed in the same way before they were built, against the measured
+figures of those runs. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - With ``REQUANT_COUNT`` at 2 the frame period is about 2,310 cycles, so
+       a bank's read clock runs 56% of the time and its write clock 50%. A
+       slice then draws about 54 mW and the block about 233 mW, not the
+       45 mW and 200 mW from which the grid was to be sized.
+     - high
+     - The power estimate is stated for the count as built, 1 since the first
+       synthesis, where the bank clocks run about a third of the time. The
+       grid is sized from a power run on the gated netlists.
+     - power of both levels on the gated netlists, slice run 8 and top run 6,
+       before the grid is redesigned
+   * - DR-16
+     - A 2.0 um strap, the widest on M8 and M9, needs 1.0 um of spacing, so
+       with VDD and VSS alternating each net covers at most a third of either
+       layer, 2.1 times the first grid's conductance. At 200 mW that still
+       leaves about 2.4% on VDD against 2.0%, and the slice's M7 pins are
+       already at their 0.64 um maximum.
+     - high
+     - The drop is divided by segment from the sign-off voltage map. More M9
+       straps under each pad and twice as many slice M7 pins carry the rest.
+       The gated slice needs about 0.32%, so the split becomes 0.4% in the
+       slice and 2.1% at the top.
+     - top IR with the drop by segment before and after, top run 6
+   * - DR-17
+     - A clock gate in front of each memory moves its clock arrival. The
+       ``BUFx8`` in front of a bank drives about 55 fF in 88 ps at SS, while
+       an ``ICGx2`` on one pin takes about 118 ps and an ``ICGx8DC`` about
+       50 ps, against 5.8 ps of setup and 4.2 ps of hold slack in the slice.
+     - medium
+     - Every memory gate is an ``ICGx4``, whose arrival lies within about
+       7 ps of the ``BUFx8``'s.
+     - ``scripts/memory_clock_check.tcl`` on slice run 8
+
+The following parts of the changes were checked and found sound:
+
+* setup of the gate enables, with about 800 ps to spare
+* ``scan_en`` as the test enable of the memory gates
+* the trunk at three times the minimum width on M6 and M7
+* the reserve of 30 ps below the insertion limit, against the 20 ps to 25 ps
+  that the kit update is estimated to add
+* the kit update's list of banned cells, which matches no instance of the
+  design

@@ -310,6 +310,9 @@ rounding term is 0 for a shift of 0.
 6. Memories
 ===========
 
+6.1 Macros
+----------
+
 All 39 macros come from the ASAP7 platform. They are listed in the
 following table.
 
@@ -320,13 +323,79 @@ accumulator bank, 1R1W 128x64     ``fakeregfile_128x64``    8.36 x 33.60   36   
 encoder reference, 1RW 256x128    ``fakeram_256x128``       16.72 x 84.00  3      ``ref_sram``
 ================================  ========================  =============  =====  ================
 
-Both clock pins of ``fakeregfile_128x64`` take ``clk`` and its write mask is
-tied high. Read data appears after the edge that samples the address. The
-platform's Liberty models give 218 ps clock-to-output and 50 ps setup and hold
-at a single typical corner, so every timing figure that rests on them carries
-a 10% derate and is an estimate. The project writes its own behavioural
-models because the platform's model of the register file has the wrong
-ports. Pins of both macros lie on their west edge on M4.
+Every memory clock pin takes ``clk`` through a clock gate of its own
+(section 6.2), and the write mask of ``fakeregfile_128x64`` is tied high. Read
+data appears after the edge that samples the address. The platform's Liberty
+models give 218 ps clock-to-output and 50 ps setup and hold at a single
+typical corner, so every timing figure that rests on them carries a 10%
+derate and is an estimate. The project writes its own behavioural models
+because the platform's model of the register file has the wrong ports. Pins
+of both macros lie on their west edge on M4.
+
+6.2 Clock gating
+----------------
+
+A memory clock runs only in the cycles that access the memory. The gates are
+listed in the following table.
+
+=================  ==========  ============================  =====================  ======================
+Memory             Clock pin   Enable                        While events stream    During readout
+=================  ==========  ============================  =====================  ======================
+accumulator bank   ``rclk``    read enable                   every cycle            128 reads
+accumulator bank   ``wclk``    write enable                  every cycle            never
+reference memory   ``clk``     chip enable (read or write)   at most 2 cycles in 3  never
+=================  ==========  ============================  =====================  ======================
+
+Each gate is a ``clock_gate`` inside ``accum_sram`` or ``ref_sram``, and like
+every other gate of the design it takes ``scan_en`` as its test enable. The
+enable of an access at edge n comes from registers of edge n-1. In the bank
+it is an OR of the pipeline's valid bits, a single gate, and in the encoder a
+decode of the registered bank number and valid bit a few gates deep, so the
+gates' enable setup has about 800 ps to spare at SS.
+
+The gating is needed because the memories' Liberty models charge 1.345 pJ for
+every transition of each clock pin, 2.69 pJ a cycle. That energy comes in
+addition to the 2 mW of each 128x64 memory and the 3 mW of each 256x128
+memory in the power estimate of section 10.1. A bank with both clocks
+free-running thus counts 5.4 mW more than its 2 mW, and the ungated slice
+drew 77.4 mW, of which 67.6 mW were in its memories (slice run 7). Gating
+saves nothing while events stream at full rate, but the readout
+leaves the write clocks stopped and the read clocks nearly so. The expected
+power over a sustained frame period is given in the following table. These
+figures rest on the memories' typical-only models and are estimates.
+
+===============  ==================  ==========================  ===========  ============
+REQUANT_COUNT    Frame period        Bank clocks running         Slice        Block
+===============  ==================  ==========================  ===========  ============
+1 (as built)     about 3,460 cycles  ``rclk`` 37%, ``wclk`` 33%  about 45 mW  about 200 mW
+2                about 2,310 cycles  ``rclk`` 56%, ``wclk`` 50%  about 54 mW  about 233 mW
+ungated          any                 100%                        77.4 mW      332.9 mW
+===============  ==================  ==========================  ===========  ============
+
+The ungated figures are those measured in slice run 7 and top run 5.
+
+Each gate takes the place of the ``BUFx8`` that stood in front of the
+memory's clock pins (section 9.1) and is fed from the same point of the
+register tree, two levels above the nearest leaf. The slice closed with
+only 5.8 ps of setup slack and 4.2 ps of hold slack at SS (slice run 7), so
+the gate's drive is chosen to keep the memory's clock arrival. The
+``BUFx8`` drove both clock pins of a bank, about 55 fF, while a gate drives
+one pin. The arrival of each candidate at SS against the ``BUFx8`` is given
+in the following table.
+
+=============  ======================
+Gate (LVT)     Arrival against BUFx8
+=============  ======================
+``ICGx2``      about 30 ps later
+``ICGx4``      within about 7 ps
+``ICGx8DC``    about 35 ps earlier
+=============  ======================
+
+The wrapper holds an ``ICGx1``, and the clock tree stage sizes every memory
+gate to ``ICGx4_ASAP7_75t_L`` when it connects the gate to the tree.
+``scripts/memory_clock_check.tcl`` runs on each level after its clock tree and
+compares the arrival at every memory clock pin with the registers that launch
+the memory's inputs and capture its read data.
 
 7. Throughput
 =============
@@ -436,6 +505,12 @@ The RTL is frozen at commit e5b92ac, and the outline is fixed with it at
 section 8.1. After the freeze an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
+One RTL change followed the freeze. Commit a9f86d7 gates every memory clock
+by its own access (section 6.2), because the IR reports of slice run 7 and top
+run 5 showed that the memories' clock energy set most of the drop (0.543% in
+the slice against 0.5%, 8.44% at the top against 2.0%). The ports of both
+levels and the outline are unchanged.
+
 The height, and with it the 2:1 width, is set by the slices, so the west
 column comes out at 112.3 um, wider than the 75 um that the encoder needs.
 The top's own region holds about 14,900 cells and 4,200 um2 of memories. Its size is set by the memory column and by the
@@ -465,26 +540,34 @@ routes on M1 to M7, and M8 and M9 carry its grid.
 ``clk`` enters at the south-west corner. The top's trunk runs north through
 the west column and east along the band, with a tap above each slice's
 ``clk`` pin at the center of its north edge. Each slice builds its own tree
-from that pin, and the memories' clock pins hang on that register tree. The
+from that pin, and the memories' clock gates hang on that register tree. The
 top balances its taps against the slices' insertion, so that every register
-in the hierarchy sees ``clk`` within 100 ps of every other and no later than
-600 ps after the corner pin.
+in the hierarchy sees ``clk`` within 100 ps of every other, at SS and at FF,
+and no later than 600 ps after the corner pin.
+
+The wire capacitance added by the kit update of section 13 is estimated to
+delay the latest register at SS by about 20 ps to 25 ps. The frozen design
+therefore keeps at least 30 ps of its insertion limit in reserve, so that the
+ECO can meet the same limit. Its latest register must see ``clk`` no later
+than 570 ps after the corner pin at SS.
 
 The insertion budget is derived in the following table for the far slice
 ``u_slice3``, whose trunk is about 570 um (384 um east and 185 um north).
 
-=================================================  ==========
+=================================================  ===========
 Segment                                            Budget (ps)
-=================================================  ==========
+=================================================  ===========
 corner pin to the slice's ``clk`` pin (trunk)      250
 slice pin to its registers and memories            300
 Insertion                                          550
 Limit                                              600
-=================================================  ==========
+Reserve for the kit update                         30
+Limit of the frozen design                         570
+=================================================  ===========
 
 A repeated trunk at SS costs about 0.55 ps/um on M5 (a ``BUFx12f`` every
-100 um to 150 um) and about 0.35 ps/um on M6 and M7 under the double-width,
-double-spacing rule. The 570 um trunk thus takes about 200 ps on M6 and M7
+100 um to 150 um) and about 0.35 ps/um on M6 and M7 at twice the minimum
+width and spacing. The 570 um trunk thus takes about 200 ps on M6 and M7
 plus about 40 ps of root and tap buffers, inside 250 ps. Estimated on M5, as
 the clock tree tool does with ``set_wire_rc -clock -layer M5``, the same trunk
 comes to about 350 ps. The trunk must therefore be built on M6 and M7, and its
@@ -492,14 +575,15 @@ budget is judged on the routed tree, not on the estimate. The
 slice tree spans about 220 um from its north pin with four or five buffer
 levels and the clock gates, about 300 ps.
 
-The slice's insertion is measured at its first clock tree. If the budget
-fails, the slices' ``clk`` pins move to their south edges and the trunk runs
-along a south strip, which shortens the far trunk to about 390 um.
+The trunk nets take three times the minimum width on M6 and M7, which only
+lowers their resistance against the estimate. Twice the width broke
+M6.W.3, which forbids an even multiple of the minimum width, at six places in
+top run 5.
 
-The stream port registers see ``clk`` at the insertion agreed with the NPU
-as a target for each corner, because the stream budgets of section 11.2 hold
-only between registers with matched clock arrival. The project's insertion
-script checks that target together with the 600 ps and 100 ps limits.
+The slice's insertion is measured at its first clock tree. If the frozen
+design cannot keep its latest register within 570 ps and its skew within
+100 ps, the slices' ``clk`` pins move to their south edges and the trunk runs
+along a south strip, which shortens the far trunk to about 390 um.
 
 9.1 Trunk and trees as built
 ----------------------------
@@ -512,8 +596,8 @@ band's middle above ``u_slice1`` and ``u_slice2`` (x = 271.0 um). A
 ``BUFx12f`` stands every 80 um. The middle buffer drives two fork buffers,
 each halfway between two slice pins, and each fork drives two taps 3 um
 above the slices' ``clk`` pins, so the four taps see equal wire. The trunk
-nets carry a rule of twice the width and spacing, and the top's clock nets
-are routed on M6 and M7.
+nets carry a rule of three times the minimum width on M6 and M7 and twice the
+spacing, and the top's clock nets are routed on M6 and M7.
 
 The middle buffer also drives the root of the top's own register tree, which
 the tree builder makes below that root, on ``pclk`` and behind every clock
@@ -524,11 +608,13 @@ the mean arrival of the top's registers at SS lies within 10 ps of the mean
 tap arrival plus the slice's own insertion, taken from the slice's sign-off
 run (230 ps).
 
-In both levels the memories' clock pins are taken off the clock net before
+In both levels the memories' clock gates are taken off the clock net before
 the tree is built, so that the tree builder does not give them a macro tree
-of their own. Each memory then gets a ``BUFx8`` beside its clock pins, fed
-from the register tree two levels above its nearest leaf. On a leaf of its
-own a memory was clocked 77 ps after its registers.
+of their own. Each gate is then fed from the register tree two levels above
+its nearest leaf. On a leaf of its own a memory was clocked 77 ps after its
+registers. Up to slice run 7 and top run 5, before the memory clocks were
+gated, a ``BUFx8`` stood in the same place and drove both clock pins of a
+bank.
 
 The first routed top measured the figures in the following table at SS, in
 flat timing of both levels (top run 5).
@@ -546,18 +632,46 @@ The latest registers are the encoder's ``c_data`` registers behind a clock
 gate whose net got no tree, so the skew and the limit of 600 ps fail on that
 net first. The trunk itself is 71 ps over its budget.
 
+9.2 Stream port registers
+-------------------------
+
+The stream budgets of section 11.2 hold only between registers whose clock
+arrivals match, so the stream port registers must see ``clk`` at the
+insertion to which the NPU's neighboring blocks are built. The registers form
+two groups. The input group captures ``in_data``, ``in_last``, ``in_valid``
+and ``out_ready``, and the output group launches ``out_data``, ``out_last``,
+``out_valid`` and ``in_ready``. The target for each corner is given in the
+following table, measured from the corner pin ``clk``.
+
+======  ===========  ==========  ==============
+Corner  Target (ps)  Tolerance   Range (ps)
+======  ===========  ==========  ==============
+SS      520          +/- 40 ps   480 to 560
+TT      420          +/- 35 ps   385 to 455
+FF      340          +/- 30 ps   310 to 370
+======  ===========  ==========  ==============
+
+The mean arrival of each group must lie inside the range, and every register
+of the group within 50 ps of that mean. ``scripts/clock_report.tcl`` fails
+when either rule is broken at any corner, and it checks the 600 ps, 570 ps
+and 100 ps limits of this section in the same run.
+
 10. Power grid and IR drop
 ==========================
 
 The slice's grid has M1 and M2 rails, M5 and M6 straps, a macro grid of M5
 straps over each memory's M4 supply pins, and M7 straps that are its supply
-pins. The top adds M8 and M9 straps over the whole die, dropping onto the
-slices' M7 straps. The block is fed from the NPU's bump array, taken as
-16 um pads on a 40 um pitch with VDD and VSS alternating, so each rail has one
-bump per 3,200 um2. IR drop is judged at feed points where the M9 straps
-cross under each pad.
+pins. The M7 pins are 0.64 um wide, the deck's maximum, at a pitch of
+4.32 um. The top adds M8 and M9 straps over the whole die, dropping onto the
+slices' M7 pins, and no signal uses M8 or M9. The block is fed from the NPU's
+bump array, taken as 16 um pads on a 40 um pitch with VDD and VSS
+alternating, so each rail has one bump per 3,200 um2. IR drop is judged at
+feed points where the M9 straps cross under each pad.
 
-The power estimate is given in the following table.
+10.1 Power
+----------
+
+The first power estimate is given in the following table.
 
 =====================================  ==========  ==========
 Item                                   Each (mW)   Total (mW)
@@ -569,28 +683,65 @@ top logic                              about 6     about 6
 Block                                                about 127
 =====================================  ==========  ==========
 
-A slice draws about 28 mW on 14,040 um2, about 2 W/mm2 or 44 mA at 0.63 V,
-fed by about four bumps per rail. The static drop limit of 2.5% per rail is
-shared between the levels, because their drops add. The split is given in
-the following table.
+A slice was estimated at about 28 mW on 14,040 um2, about 2 W/mm2 or 44 mA at
+0.63 V, fed by about four bumps per rail. The routed slice drew 77.4 mW and
+the block 332.9 mW (slice run 7, top run 5), because the memories' Liberty
+models add their clock energy to the figures above. With
+the memory clocks gated (section 6.2) a slice is expected near 45 mW and the
+block near 200 mW, and the grid of both levels is judged at those figures.
+
+10.2 Split of the drop
+----------------------
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add. The bump spacing dominates the drop, so the top takes the
+larger share. The split is given in the following table.
 
 ===================================  ==========  ============
 Share                                Percent     At 0.63 V
 ===================================  ==========  ============
-inside the slice, M7 pins to cells   0.5         3.2 mV
-bumps to slice pins and top cells    2.0         12.6 mV
+inside the slice, M7 pins to cells   0.4         2.5 mV
+bumps to slice pins and top cells    2.1         13.2 mV
 Total per rail                       2.5         15.8 mV
 ===================================  ==========  ============
 
-The routed slice draws 77.4 mW, not 28 mW, because the memories' Liberty
-charges 1.345 pJ for each clock pin and edge (5.4 mW at 1 GHz) on top of the
-2 mW given for each memory. The top then drew 332.9 mW and its drop read
-8.4% (top run 5), and the slice's own drop 0.54% (slice run 7).
+The slice's drop scales with its current. Slice run 7 measured 0.543% on VDD
+and 0.557% on VSS at 77.4 mW with free-running memory clocks, so the gated
+slice at about 45 mW is expected near 0.32% on either rail. The slice's share
+is set to 0.4% to cover that estimate, and the top takes the rest. The first
+split was 0.5% in the slice and 2.0% at the top (DR-10), and it changed with
+the memory clock gating (DR-16).
 
-The bump spacing dominates the drop, so the top takes the larger share. The
-scaling estimate of the design review (DR-10) puts the top's drop at about
-2.1% with an unrefined strap pitch, so the M8 and M9 strap width and pitch
-are set by the first IR run to bring it below 2.0%.
+10.3 Top grid
+-------------
+
+The first grid had M8 and M9 straps of 1.6 um every 10 um for each net,
+about 16% of each layer. It dropped 8.44% on VDD and 7.14% on VSS at
+332.9 mW, worst in ``u_slice3`` (top run 5). At 200 mW the same grid would
+drop about 5.1% on VDD.
+
+A strap of 2.0 um, the deck's maximum on M8 and M9, needs 1.0 um of spacing.
+With VDD and VSS alternating, each net can therefore cover at most a third of
+each layer, about 2.1 times the first grid's conductance. Even if the whole
+drop fell with the straps' conductance, it would come to about 2.4% on VDD at
+200 mW. The rest must come from the feed. More M9 straps are placed under
+each 16 um pad, so that more of the pad's area feeds the grid, and the slice
+has twice as many M7 pins as in slice run 7 (at 4.32 um pitch instead of
+8.64 um), so that more vias carry the current from M8 into the slice. The M7
+pins were already at their maximum width and could only be added. The bump
+array is unchanged.
+
+The grid as built and its measured drop by segment are given in the
+following table.
+
+===================================  =====================  ==========
+Segment                              First run (top run 5)  This run
+===================================  =====================  ==========
+bump spreading on M9
+M8 straps
+vias onto the slice's M7 pins
+slice M7 and below
+===================================  =====================  ==========
 
 11. Timing budgets
 ==================
@@ -647,40 +798,58 @@ their own reset synchronizers (section 3.3). The 400 ps input and output
 delays of ``in_*`` leave 570 ps inside the block after uncertainty, and the
 450 ps of ``out_*`` leave 520 ps.
 These budgets hold between the NPU's registers and the port registers at the
-agreed insertion of section 9. APB ports take 5 ns of ``pclk`` and scan ports
-2 ns of the 5 ns shift clock.
+insertion targets of section 9.2. APB ports take 5 ns of ``pclk`` and scan
+ports 2 ns of the 5 ns shift clock.
 
 11.3 Slice ports
 ----------------
 
-Every command input arrives from the repeater register in the band above the
-slice, and every result goes to one. The configuration bus runs from the
-register file at the east end of the band to all four slices, up to about
-330 um for ``u_slice0``, and the slices' scan chains run to the top's scan
-pins on the west edge, up to about 400 um for ``u_slice3``. The slice's port
-delays are derived from those top paths in the following table, with 100 ps
-of register clock-to-output at SS, 25 ps of setup, about 0.55 ps/um of
-repeated wire plus the fanout or the four-way select, and a 50 ps allowance
-for skew between the top's register and the slice's.
+Every command, configuration, result and reset port of the slice is served by
+a register of the top's ``slice_link`` in the band directly above the slice.
+Commands, the reset and configuration writes leave such registers, and
+results and configuration read data are captured in them. The slice's port
+delays count from the slice's mean clock arrival, and half of the 100 ps
+allowed across the hierarchy is given to the skew between the top's register
+and that mean. The figures of the derivation are given in the following
+table.
 
-=========================================================  =====  =====  =====  =====  ==========  ==========
-Ports                                                      Clk-Q  Wire   Skew   Setup  Delay (ps)  Share (ps)
-=========================================================  =====  =====  =====  =====  ==========  ==========
-``cmd_*``, ``rst_n`` (input)                               100    50     50            200         770
-``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``  100    220    50            370         600
-``res_valid``, ``res_data`` (output)                              75     50     25     150         820
-``cfg_rdata`` (output)                                            225    50     25     300         670
-``scan_in`` (input, shift)                                 2,000  250    50            2,300       2,670
-``scan_out`` (output, shift)                                      250    50     2,000  2,300       2,670
-=========================================================  =====  =====  =====  =====  ==========  ==========
+=============================================================  ===========
+Item                                                           Delay (ps)
+=============================================================  ===========
+skew, top register against the slice's mean arrival            50
+clock to output, ``SDFHx1`` LVT into 12 fF at SS, 5% derate    125
+clock to output, ``SDFHx1`` LVT at FF, 5% derate               53
+wire of up to 60 um between register and slice pin             15
+setup of the top register at SS                                50
+hold of the top register                                       about 0
+=============================================================  ===========
 
-The slice's share is the clock period less the port delay and 30 ps of
-uncertainty. For the scan ports the top's own 2 ns budget takes the place of
-the register. The delays are given relative to the clock at the slice's
-registers, because the top balances its repeater registers to them, so the
-slice's constraints reference the ports to a clock whose latency is the
-slice's own insertion. Minimum port delays are 0, as at the top.
-``test_mode`` and ``scan_en`` are constant in each mode and have no budget.
+The command inputs are ``rst_n``, ``cmd_*``, ``cfg_valid``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``, and the result outputs are ``res_valid``,
+``res_data`` and ``cfg_rdata``. The scan ports connect straight to the top's
+scan pins. In ``func`` the top keeps 200 ps at those pins, and up to 300 ps
+of buffered wire across the top is added. In ``shift`` the tester's 2,000 ps
+takes the place of the 200 ps. The port delays that follow are given in the
+following table.
+
+===========================  =====  ============================  =======================
+Ports                        Mode   Maximum (ps)                  Minimum (ps)
+===========================  =====  ============================  =======================
+command inputs               both   190 (50 + 125 + 15)           0 (53 - 50, taken as 0)
+result outputs               both   120 (50 + 15 + 50, rounded)   -50 (-(50 + 0))
+``scan_in``, ``scan_out``    func   500 (200 + 300)               0
+``scan_in``, ``scan_out``    shift  2,300 (2,000 + 300)           0
+===========================  =====  ============================  =======================
+
+An input path inside the slice thus has 780 ps after uncertainty, and an
+output path 850 ps. ``test_mode`` and ``scan_en`` are constant in each mode
+and have no budget.
+
+The configuration bus runs from the register file at the east end of the band
+to the ``slice_link`` registers above each slice, about 330 um for
+``u_slice0``. That path lies wholly in the top and is not part of the
+slice's budget. It is timed with the rest of the hierarchy by the project's
+flat timing (``scripts/flat_sta.tcl``).
 
 12. Reference model
 ===================
@@ -693,3 +862,70 @@ references, checks the requantizer at shifts of 0, 1 and 31 with the largest
 bias and multiplier, and reaches the accumulator bound of 147,456 (nine taps
 of -128 by -128). The testbench generates its expected output frames from the
 model.
+
+13. Kit update and ECO
+======================
+
+13.1 Kit update
+---------------
+
+The kit update follows a revision of the foundry's interconnect model and a
+variability finding on the weakest drives. It is applied by a script of the
+build, ``scripts/kit_update.py`` (``make kit-update``), which writes an
+updated copy of the kit files that the flow and the sign-off read under
+``build/kit_update``. The installed kit is left as it is. The changes are
+given in the following table.
+
+==============================  ================================================
+Item                            Change
+==============================  ================================================
+banned cells                    every ``xp33`` cell in all Vts, and every SLVT
+                                flip-flop, latch and clock gate
+layer RC                        unit-length capacitance 12% higher on M1 to M3
+                                and 7% higher on M4 to M7
+OpenRCX extraction rules        the same capacitance increase as the layer RC
+==============================  ================================================
+
+The SLVT state cells are found from the function in their Liberty
+description, not from their names. The project already bans every ``xp``
+cell and every SLVT state cell, so the design holds no instance of a newly
+banned cell, and the added capacitance is what the ECO must absorb. The
+reserve of 30 ps in the insertion limit (section 9) is kept for it.
+
+13.2 ECO
+--------
+
+The ECO starts from the frozen routed database of each level, the slice
+first. It extracts the routed design again with the updated rules, repairs
+timing and electrical misses by sizing and buffering with every unchanged
+cell locked, and routes incrementally. The slice's views are then written
+again with the same pins, and the top's ECO reads them.
+
+The ECO meets the targets of the frozen design and leaves no banned
+instance. Each level has a sign-off configuration of its own for the ECO,
+with the same limits and a frozen table that holds the outline, the partition
+pins and their order, and the macro placement.
+
+13.3 Updated kit files
+----------------------
+
+``make kit-update`` writes the banned list, the layer RC and the extraction
+rules into ``build/kit_update``. It fails unless every coupling and fringe
+entry of M1 to M7 differs from the installed one by exactly its factor and
+nothing else differs. The signal wire estimate rises by 8.65%, the ratio of
+the summed M2 to M7 capacitance after and before the update, and the clock
+estimate by 7%. The banned list holds the 132 cells of the following table.
+
+==========  ===  ===  ====
+Kind        RVT  LVT  SLVT
+==========  ===  ===  ====
+``xp33``    30   30   30
+flip-flop   0    0    26
+latch       0    0    6
+clock gate  0    0    10
+==========  ===  ===  ====
+
+The flow's own list already bans all of them. The routed slice of run 7 and
+the routed top of run 5 hold no instance of one (``kit_update.py count``).
+The 30 ``xp33`` cells of the SRAM Vt are left out, because the flow loads no
+Liberty of that Vt.

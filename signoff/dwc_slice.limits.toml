@@ -27,7 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 # ------------------------------------------------------------------------------
 
 [limits]
-ir_drop_pct = 0.5                     # share of 2.5% per rail; the top has 2.0%
+ir_drop_pct = 0.4                     # share of 2.5% per rail; the top has 2.1%
 
 [routing]
 top_layer        = "M6"
@@ -35,3 +35,12 @@ top_supply_layer = "M7"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"               # 71.172 x 180.090 um at 52% utilization
+min    = 12817
+max    = 12818

@@ -78,7 +78,7 @@ load_ff = 10.0
 # ------------------------------------------------------------------------------
 
 [limits]
-ir_drop_pct = 2.0                     # share of 2.5% per rail; the slice has 0.5%
+ir_drop_pct = 2.1                     # share of 2.5% per rail; the slice has 0.4%
 
 [routing]
 top_layer        = "M7"
@@ -99,3 +99,12 @@ max    = 1200
 figure = "readout_cycle_product"      # readout takes 2,304 cycles over the requantizer count
 value  = "bench_readout_cycles * bench_requantizers"
 max    = 2400
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"               # 430.272 x 215.136 um, 2:1, long side east-west
+min    = 92566
+max    = 92568

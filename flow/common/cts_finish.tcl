@@ -46,24 +46,19 @@ proc net_driver { net } {
 # Memory clock pins
 # ------------------------------------------------------------------------------
 
-# Each memory gets a buffer of its own beside its clock pins, fed from the
-# register tree a few levels above its nearest leaf. A leaf loaded with both
-# memory clock pins clocked the memory 70 ps after its registers, with 100 ps
-# of slew, while the earlier tap gives the read path some margin.
-set memory_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
-set memories [dict create]
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  dict lappend memories $inst_name [list $pin_name $net_name]
-}
+# Each memory clock gate is sized up, moved beside its memory clock pin and
+# fed from the register tree a few levels above the nearest leaf. A leaf
+# loaded with memory clock pins clocked the memory 70 ps after its registers,
+# while the earlier tap gives the read path some margin.
+set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
 
-set index 0
-dict for {inst_name pins} $memories {
-  set inst    [$block findInst $inst_name]
-  set iterms  [lmap pin $pins { $inst findITerm [lindex $pin 0] }]
-  set root    [$block findNet [lindex $pins 0 1]]
-  set pin_x   [[[lindex $iterms 0] getBBox] xCenter]
-  set pin_y   [[[lindex $iterms 0] getBBox] yCenter]
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name net_name inst_name pin_name
+  set gate  [$block findInst $gate_name]
+  set root  [$block findNet $net_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
 
   # Nearest leaf, or the root itself where no tree was built
   set best     $root
@@ -91,19 +86,12 @@ dict for {inst_name pins} $memories {
     set tap [[[$driver getInst] findITerm A] getNet]
   }
 
-  set name   "clock_memory_$index"
-  set buffer [odb::dbInst_create $block $memory_master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $output
-  foreach iterm $iterms {
-    $iterm connect $output
-  }
-  incr index
-  utl::info FLW 972 "$inst_name clock from [$tap getName] through $name"
+  $gate swapMaster $gate_master
+  $gate setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $tap
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  utl::info FLW 972 "$inst_name/$pin_name clock from [$tap getName] through $gate_name"
 }
 global_connect
 

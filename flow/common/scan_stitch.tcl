@@ -76,6 +76,47 @@ proc port_buffer { block port net name direction } {
   return [$port getNet]
 }
 
+# A synchronizer's first stage is found by its cells: a flop whose D input
+# comes, through logic, from a flop of another clock or from an asynchronous
+# input port. Names are no guide, since the netlist flattens them.
+proc captures_crossing { inst } {
+  set own     [clock_root [[$inst findITerm CLK] getNet]]
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen    {}
+  while { [llength $pending] > 0 && [llength $seen] < 400 } {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if { $net == "NULL" || [lsearch -exact $seen $net] >= 0 } {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if { [lsearch -exact $::scan_async_inputs [$bterm getName]] >= 0 } {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      set clock  [$driver findITerm CLK]
+      if { $clock != "NULL" } {
+        if { [clock_root [$clock getNet]] != $own } {
+          return 1
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] } {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc inst_distance { inst box } {
   lassign [$inst getLocation] x y
   return [expr { abs($x - [$box xCenter]) + abs($y - [$box yCenter]) }]
@@ -145,7 +186,9 @@ if { $given > $chain_count } {
 
 # Flops run in a serpentine over bands of rows, so each chain stays compact.
 set band [expr { round($::env(SCAN_BAND_HEIGHT) * $dbu) }]
-set sync_pattern [expr { [info exists ::env(SCAN_SYNC_FIRST_STAGE)] ? $::env(SCAN_SYNC_FIRST_STAGE) : "" }]
+set ::scan_async_inputs [expr { [info exists ::env(SCAN_ASYNC_INPUTS)] ? $::env(SCAN_ASYNC_INPUTS) : "" }]
+set guard_on [expr { ![info exists ::env(SCAN_SYNC_GUARD)] || $::env(SCAN_SYNC_GUARD) }]
+set chain_ends {}
 set chain 0
 set longest 0
 dict for {root flops} $domains {
@@ -182,10 +225,20 @@ dict for {root flops} $domains {
       set members [lreverse $members]
     }
 
-    # A chain must not end on a synchronizer's first stage.
-    if { $sync_pattern != "" && [string match $sync_pattern [[lindex $members end] getName]] } {
-      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    # A chain must not end on a synchronizer's first stage, whose output
+    # would then reach a scan output in the other domain's timing.
+    if { $guard_on && [captures_crossing [lindex $members end]] } {
+      set last [expr { [llength $members] - 2 }]
+      while { $last >= 0 && [captures_crossing [lindex $members $last]] } {
+        incr last -1
+      }
+      if { $last < 0 } {
+        utl::error FLW 957 "clock $root: chain $k holds only synchronizer first stages"
+      }
+      utl::info FLW 958 "chain $chain: [[lindex $members end] getName] captures a crossing, [[lindex $members $last] getName] ends the chain"
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
+    lappend chain_ends [lindex $members end]
 
     set in_port  [lindex $scan_in $chain]
     set previous [port_buffer $block $in_port [$in_port getNet] "scan_in_buffer_$chain" input]
@@ -215,6 +268,13 @@ dict for {root flops} $domains {
 
     set longest [expr { max($longest, [llength $members]) }]
     incr chain
+  }
+}
+
+# No chain may end on a first stage.
+foreach inst $chain_ends {
+  if { [captures_crossing $inst] } {
+    utl::error FLW 959 "a scan chain ends on [$inst getName], a synchronizer's first stage"
   }
 }
 

@@ -94,8 +94,20 @@ foreach iterm $roots {
 # Repair with the test pins free
 # ------------------------------------------------------------------------------
 
+# The top's function mode also holds its scan inputs low, which left their
+# wires to chain starts up to 400 um away unbuffered (2.08 ns of slew).
 set test_ports [get_ports [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]]
+set held_scan_inputs {}
+if { [info exists ::env(SCAN_IN_HELD)] && $::env(SCAN_IN_HELD) } {
+  set held_scan_inputs [get_ports "$::env(SCAN_IN_PORTS)*"]
+}
 unset_case_analysis $test_ports
+if { [llength $held_scan_inputs] > 0 } {
+  unset_case_analysis $held_scan_inputs
+}
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_ports
+if { [llength $held_scan_inputs] > 0 } {
+  set_case_analysis 0 $held_scan_inputs
+}

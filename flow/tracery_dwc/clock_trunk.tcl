@@ -131,20 +131,21 @@ foreach iterm $sinks {
   }
 }
 
-# Memories held off the port's net go to the top's tree.
-set ::memory_clock_pins [lmap entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name
+# Memory clock gates held off the port's net go to the top's tree.
+set ::memory_clock_gates [lmap entry $::memory_clock_gates {
+  lassign $entry gate_name net_name inst_name pin_name
   if { $net_name == [$clock_net getName] } {
     set net_name [$top_root getName]
   }
-  list $inst_name $pin_name $net_name
+  list $gate_name $net_name $inst_name $pin_name
 }]
 
-# The trunk nets take twice the spacing on every routing layer and twice the
-# width on M6 and M7, where the router keeps the top's clock nets
-# (grt_layers.tcl). Double width below M6 broke the rectangle-only rule of
-# M4 and M5 at the pin stacks (111 markers that the router did not clear).
-create_ndr -name clock_trunk_rule -spacing {M2:M7 *2} -width {M6:M7 *2}
+# The trunk nets take twice the spacing on every routing layer and three
+# times the width on M6 and M7, where the router keeps the top's clock nets
+# (grt_layers.tcl). An even multiple of the M6 width breaks M6.W.3, and a
+# wider rule below M6 broke the rectangle-only rule of M4 and M5 at the pin
+# stacks.
+create_ndr -name clock_trunk_rule -spacing {M2:M7 *2} -width {M6:M7 *3}
 assign_ndr -ndr clock_trunk_rule -net [$clock_net getName]
 foreach name $::trunk_buffers {
   if { $name != "clock_top_root" } {
@@ -160,12 +161,17 @@ utl::info FLW 981 "clock trunk: [llength $::trunk_buffers] buffers, column x [fo
 
 # The builder works only below the top's root, on pclk, and on the gated
 # nets behind clock gates; the trunk and the taps are left as placed.
+set memory_gates [lmap entry $::memory_clock_gates { lindex $entry 0 }]
 set tree_nets [list [$top_root getName] [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $memory_gates [$inst getName]] < 0 } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+
+# Leaves route on M2 and M3. Clusters 30 um wide detoured there to 136 um of
+# wire and 142 ps of clock slew at TT, so the leaves are kept narrower.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
                           -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
 utl::info FLW 982 "tree builder nets: [llength $tree_nets]"

@@ -126,9 +126,10 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_BAND_HEIGHT = 10.8
 
 # The lower scan ports carry the top's own chains. A chain must not end on a
-# synchronizer's first stage, whose output is metastable in capture.
-export SCAN_CHAIN_COUNT      = 24
-export SCAN_SYNC_FIRST_STAGE = */stage1*
+# synchronizer's first stage, found from the clocks and these reset inputs.
+export SCAN_CHAIN_COUNT  = 24
+export SCAN_ASYNC_INPUTS = rst_n presetn
+export SCAN_IN_HELD      = 1
 
 # Clock tree and routing settings are kept apart, so that a change there
 # reruns only the stages from the tree on.

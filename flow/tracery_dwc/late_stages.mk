@@ -15,7 +15,7 @@ export TRUNK_TAP_RISE = 3.0
 
 export MEMORY_MASTERS      = fakeram_256x128
 export MEMORY_CLOCK_PINS   = clk
-export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MEMORY_CLOCK_GATE   = ICGx4_ASAP7_75t_L
 export MEMORY_CLOCK_LIFT   = 2
 
 export CTS_SDC                = $(TOP_SDC)
@@ -23,6 +23,7 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
 
 # The slice's own insertion from its clk pin to the mean of its registers at
 # SS, as the slice's sign-off run measured it on extracted parasitics.
@@ -32,7 +33,7 @@ export CLOCK_BALANCE_STEPS   = 12
 export CLOCK_BALANCE_WINDOW  = 10.0
 export SLICE_CLOCK_INSERTION = 230.0
 
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
 
 # ------------------------------------------------------------------------------

@@ -18,17 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the M5 to M7 straps serve the top's own cells and stop at the
 # slices. M8 and M9 cross the whole die, M8 over the slices' M7 supply pins.
-# Each M9 pair repeats every 10 um, so every 16 um bump of the 40 um array
-# lies over straps of both nets.
+# They carry no signal, so both are at the deck's widest strap (2.0 um) with
+# its spacing (1.0 um), a third of each layer for each net. A VDD strap on M8
+# runs through the slices' middle, where the sign-off solver draws each
+# slice pin's current, and a VDD strap on M9 is centred under the first bump
+# column, so each 16 um bump lies over two or three straps of its net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160  -offset 1.080
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320  -offset 2.160
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 8.640  -offset 4.320
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.500
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.500
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 8.640 -offset 4.320
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 5.045
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 3.596
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
