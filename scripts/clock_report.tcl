@@ -10,6 +10,24 @@ set insertion_limit 600.0
 set skew_limit      100.0
 set slice_budget    300.0
 
+# Stream port registers, mean insertion from the corner pin clk and its
+# tolerance in ps for each corner (Tracery-DWC specification, section 9)
+set stream_targets {
+  SS {520 40}
+  TT {420 35}
+  FF {340 30}
+}
+
+# The sign-off command holds port registers within 5% of the 1 ns period of
+# their mean, so each stream group is held to the same bound here.
+set stream_spread_limit 50.0
+
+# STREAM_TARGETS replaces the table above in the same form, to try a window
+# that is not yet agreed. The report prints the window that was applied.
+if {[info exists ::env(STREAM_TARGETS)]} {
+  set stream_targets $::env(STREAM_TARGETS)
+}
+
 # Late arrival of the rising clock edge at a pin, and the midpoint of early
 # and late, both in ps with the SDC's derates.
 proc clock_arrival {pin} {
@@ -156,21 +174,55 @@ if {[catch {
     }
   }
 
+  if {![dict exists $stream_targets $corner]} {
+    error "no stream insertion target for corner $corner"
+  }
+  lassign [dict get $stream_targets $corner] target tolerance
+
+  set groups [list "input stream" $capture "output stream" $launch]
+  set spreads {}
   report_line ""
-  report_line [format "  %-28s %6s %9s %9s %9s" "stream port registers" "count" "min (ps)" "mean (ps)" "max (ps)"]
-  foreach {label registers} [list "input stream" $capture "output stream" $launch] {
+  report_line [format "  %-16s %6s %9s %9s %9s %15s   %s" "stream registers" "count" \
+                 "min (ps)" "mean (ps)" "max (ps)" "target (ps)" "verdict"]
+  foreach {label registers} $groups {
     if {[dict size $registers] == 0} {
       error "no register on the $label ports"
     }
     set values {}
     dict for {name pin} $registers {
-      lappend values [expr {[lindex [clock_arrival $pin] 0] - $source_late}]
+      lappend values [list $name [expr {[lindex [clock_arrival $pin] 0] - $source_late}]]
     }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    report_line [format "  %-28s %6d %9.1f %9.1f %9.1f" $label [llength $values] \
-                   [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    set values [lsort -real -index 1 $values]
+    set mean   0.0
+    foreach value $values {
+      set mean [expr {$mean + [lindex $value 1]}]
+    }
+    set mean [expr {$mean / [llength $values]}]
+    set first [lindex $values 0]
+    set last  [lindex $values end]
+
+    set verdict [expr {abs($mean - $target) <= $tolerance ? "pass" : "FAIL"}]
+    incr failures [expr {$verdict eq "FAIL"}]
+    report_line [format "  %-16s %6d %9.1f %9.1f %9.1f %8.0f +/-%3.0f   %s" $label [llength $values] \
+                   [lindex $first 1] $mean [lindex $last 1] $target $tolerance $verdict]
+
+    if {$mean - [lindex $first 1] > [lindex $last 1] - $mean} {
+      lappend spreads [list $label [expr {$mean - [lindex $first 1]}] [lindex $first 0]]
+    } else {
+      lappend spreads [list $label [expr {[lindex $last 1] - $mean}] [lindex $last 0]]
+    }
   }
-  report_line "  The insertion agreed with the NPU for these registers is recorded here for each corner."
+
+  report_line ""
+  report_line [format "  %-16s %14s %7s   %-7s  %s" "stream registers" "from mean (ps)" \
+                 "limit" "verdict" "farthest register"]
+  foreach spread $spreads {
+    lassign $spread label distance register
+    set verdict [expr {$distance <= $stream_spread_limit ? "pass" : "FAIL"}]
+    incr failures [expr {$verdict eq "FAIL"}]
+    report_line [format "  %-16s %14.1f %7.0f   %-7s  %s" $label $distance \
+                   $stream_spread_limit $verdict $register]
+  }
 
   session_end "clock_report $corner" $failures
 

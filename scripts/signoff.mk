@@ -14,6 +14,8 @@ TOP_RUN   := $(SIGNOFF_OUT)/tracery_dwc
 .PHONY: signoff signoff-scripts signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \
         signoff-scan signoff-xcheck
 
+include scripts/memory_clock.mk
+
 # ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
@@ -28,7 +30,7 @@ signoff: slice-final top-final
 	exit $$status
 
 signoff-scripts: signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \
-                 signoff-scan signoff-xcheck
+                 signoff-memory-clocks signoff-scan signoff-xcheck
 
 # ------------------------------------------------------------------------------
 # Project checks

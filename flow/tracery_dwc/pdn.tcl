@@ -19,10 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5 to M7 straps serve the top's own cells and stop at the
 # slices. M8 and M9 cross the whole die, M8 over the slices' M7 supply pins.
 # They carry no signal, so both are at the deck's widest strap (2.0 um) with
-# its spacing (1.0 um), a third of each layer for each net. A VDD strap on M8
-# runs through the slices' middle, where the sign-off solver draws each
-# slice pin's current, and a VDD strap on M9 is centred under the first bump
-# column, so each 16 um bump lies over two or three straps of its net.
+# its spacing (1.0 um), a third of each layer for each net. The sign-off
+# solver draws each slice pin's current at the pin's middle (y 90.585 um),
+# so a VDD and a VSS strap on M8 stand 0.5 um either side of it. A VDD strap
+# on M9 is centred under the first bump column, so each 16 um bump lies over
+# two or three straps of its net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
@@ -30,8 +31,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpi
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.080
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 2.160
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 8.640 -offset 4.320
-add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 5.045
-add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 3.596
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 7.545
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 1.596
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
