@@ -16,7 +16,10 @@ export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export MEMORY_CLOCK_GATE      = ICGx4_ASAP7_75t_L
+# An ICGx4 gave the bank's rclk 86 ps of slew and clocked it 30 ps later than
+# the BUFx8 before it, which left the read-accumulate path 31.7 ps short at
+# global routing; the ICGx8DC keeps the earlier arrival.
+export MEMORY_CLOCK_GATE      = ICGx8DC_ASAP7_75t_L
 export MEMORY_CLOCK_LIFT      = 2
 
 # The clock gates' own subtrees are kept at the register tree's depth.

@@ -15,7 +15,9 @@ export TRUNK_TAP_RISE = 3.0
 
 export MEMORY_MASTERS      = fakeram_256x128
 export MEMORY_CLOCK_PINS   = clk
-export MEMORY_CLOCK_GATE   = ICGx4_ASAP7_75t_L
+# The gate keeps the arrival that the BUFx8 before it gave (an ICGx4 was
+# 30 ps later in the slice).
+export MEMORY_CLOCK_GATE   = ICGx8DC_ASAP7_75t_L
 export MEMORY_CLOCK_LIFT   = 2
 
 export CTS_SDC                = $(TOP_SDC)
