@@ -21,6 +21,7 @@ include scripts/scan.mk
 include tb/checks.mk
 include scripts/signoff.mk
 include scripts/kit_update.mk
+include scripts/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and vectors

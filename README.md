@@ -38,7 +38,7 @@ run that measured it.
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
 | Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 44 of 44 on the slice netlists | slice sign-off run 7 |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | `signoff run --only mutants` on a9f86d7 |
 | Slice setup and hold, SS | no negative slack | setup +5.8 ps, hold +4.2 ps (FF hold +7.4 ps) | slice sign-off run 7 |
 | Slice clock | skew, slew | mean arrival 237.6 ps at SS, skew 50.7 ps, slew 21.3 ps | slice sign-off run 7 |
 | Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off run 7 |
@@ -59,6 +59,24 @@ run that measured it.
 | Top power | recorded | 332.9 mW, slices 4 x 77.4 mW | top sign-off run 5 |
 | Top SLVT share | at most 25%, no SLVT state cell | 14.7%, none | `scripts/check_slvt.py`, top run 5 |
 | Top utilization | recorded | 64.0% | top sign-off run 5 |
+
+The mutant survivors are untested at the ports, and each is argued
+equivalent there. An inverted bit of one bank's registered word address
+(`word_a[3]`) moves every access of that bank to the same other word, and the
+CLEAR after every core reset writes all 128 words, so the bank only holds its
+words in another order. Inverting `test_mode` at the slice link's reset
+multiplexer moves the slice's reset by one `clk` edge against the link, and
+commands and configuration reach the slice only through link registers that
+the same reset clears. The multiplexer serves scan capture, which only the
+netlist's chains exercise. An inverted clock at the gate of channel buffer
+entry 1 loads the entry half a cycle early, which a requantizer could see only
+by reading that entry at the edge that overwrites it, and the queue never
+lets that happen. In the slice, a bank's read enable stuck at 1 only adds
+reads whose data feeds no sum, so only the memory's clock power changes. A
+copy of the RTL with each survivor applied to every instance gave the same
+hash of every output port at every edge in all 11 bench runs. That hash is
+not part of the bench, which by rule sees only the ports, so no bench run
+kills these survivors and they stay listed here.
 
 Figures that rest on the memories' typical-only Liberty models carry a 10%
 derate and are estimates. Open items are listed in `signoff/pending`.
