@@ -28,12 +28,13 @@ export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER   = 20
 
 # The slice's own insertion from its clk pin to the mean of its registers at
-# SS, as the slice's sign-off run measured it on extracted parasitics.
+# SS on extracted parasitics. Slice run 8 (gated memory clocks) reads 6 ps
+# later than run 7 in the same measurement.
 export CLOCK_BALANCE_TCL     = $(TOP_FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_BUFFER  = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEPS   = 12
 export CLOCK_BALANCE_WINDOW  = 10.0
-export SLICE_CLOCK_INSERTION = 230.0
+export SLICE_CLOCK_INSERTION = 236.0
 
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10
