@@ -4,9 +4,10 @@
 
 # A slice's registers see clk at its pin's arrival plus the slice's own
 # insertion, which the slice's view does not carry. The top's registers hang
-# below clock_top_root, and buffers go in ahead of that root until their
-# mean arrival at the slow corner meets the slices' mean. Should the top be
-# the later one, the buffers go ahead of the fork instead.
+# below clock_top_root, and buffers go in ahead of that root while their mean
+# arrival at the slow corner is earlier than the slices' mean by more than
+# the window. The slices' side is never delayed, because a buffer ahead of
+# both forks drives 140 um of wire and added 87 ps to every slice.
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
@@ -52,22 +53,16 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     lappend top_pins $pin
   }
 }
-set fork_pins  [list [[$block findInst clock_fork_0] findITerm A] [[$block findInst clock_fork_1] findITerm A]]
 
 for { set step 0 } { $step < $::env(CLOCK_BALANCE_STEPS) } { incr step } {
   set slice_mean [expr { [mean_arrival $slice_pins] + $::env(SLICE_CLOCK_INSERTION) }]
   set top_mean   [mean_arrival $top_pins]
   set gap        [expr { $slice_mean - $top_mean }]
   utl::info FLW 985 [format "balance step %d: slice registers %.1f ps, top registers %.1f ps" $step $slice_mean $top_mean]
-  if { abs($gap) <= $::env(CLOCK_BALANCE_WINDOW) } {
+  if { $gap <= $::env(CLOCK_BALANCE_WINDOW) } {
     break
   }
-  if { $gap > 0 } {
-    delay_ahead "clock_top_delay_$step" [list [[$block findInst clock_top_root] findITerm A]]
-  } else {
-    delay_ahead "clock_fork_delay_$step" $fork_pins
-    set fork_pins [list [[$block findInst clock_fork_delay_$step] findITerm A]]
-  }
+  delay_ahead "clock_top_delay_$step" [list [[$block findInst clock_top_root] findITerm A]]
   estimate_parasitics -placement
 }
 if { abs($gap) > $::env(CLOCK_BALANCE_WINDOW) } {

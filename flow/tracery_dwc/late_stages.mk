@@ -33,7 +33,9 @@ export CTS_CLUSTER_DIAMETER   = 20
 export CLOCK_BALANCE_TCL     = $(TOP_FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_BUFFER  = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_STEPS   = 12
-export CLOCK_BALANCE_WINDOW  = 10.0
+# A BUFx4 step moves the top's registers by about 30 ps, so the window is
+# half of that; a 10 ps window overshot by 21 ps at the first step.
+export CLOCK_BALANCE_WINDOW  = 16.0
 export SLICE_CLOCK_INSERTION = 236.0
 
 export HOLD_SLACK_MARGIN  = 15
