@@ -22,3 +22,5 @@ slice_r06_port_buffers_wide_straps,dwc_slice,signoff (routed),0.006,0.000,0.004,
 top_r04_first_route,tracery_dwc,detailed routing (stopped at 93 markers),0.022,0.000,0.010,0,93,n/a,n/a,014785e
 slice_r07_m7_640,dwc_slice,signoff (routed),0.006,0.000,0.004,0,0,4249.1,54.4,845d93c
 top_r05_first_signoff,tracery_dwc,signoff (routed),0.016,0.000,-0.005,0,6,2962.1,64.0,845d93c
+slice_r08a_icgx4,dwc_slice,global routing (stopped in detailed routing),-0.032,n/a,0.015,0,n/a,n/a,n/a,2c715f1
+slice_r08_gated_memory_clocks,dwc_slice,signoff (routed),0.001,0.000,0.007,0,0,4260.5,n/a,c0e43cb

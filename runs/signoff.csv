@@ -10,7 +10,7 @@ dwc_slice,excepted_endpoints,0
 dwc_slice,exceptions,4
 dwc_slice,hold_slack_ns,0.004218
 dwc_slice,period_ns,1
-dwc_slice,power_mw,77.3771
+dwc_slice,power_mw,38.9619
 dwc_slice,setup_slack_ns,0.005844
 dwc_slice,synth_cells,26956
 dwc_slice,timed_endpoints,15194
