@@ -16,6 +16,7 @@ all: test
 
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk

@@ -12,11 +12,13 @@ FLOW_HOME           ?= /opt/orfs/flow
 
 LEVEL ?= dwc_slice
 
-MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(LEVEL)/results/asap7/$(LEVEL)/base
-MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock/$(LEVEL)
+# MEMORY_CLOCK_SUFFIX=_eco checks the kit-update ECO builds instead.
+MEMORY_CLOCK_SUFFIX  ?=
+MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(LEVEL)$(MEMORY_CLOCK_SUFFIX)/results/asap7/$(LEVEL)/base
+MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock$(MEMORY_CLOCK_SUFFIX)/$(LEVEL)
 MEMORY_CLOCK_CORNERS ?= slow fast
 MEMORY_CLOCK_THREADS ?= 2
-MEMORY_CLOCK_VIEWS   ?= $(MEMORY_CLOCK_ROOT)/build/tracery_dwc/views
+MEMORY_CLOCK_VIEWS   ?= $(MEMORY_CLOCK_ROOT)/build/tracery_dwc$(MEMORY_CLOCK_SUFFIX)/views
 
 # Without ODB the level's final database is checked with its SPEF. A database
 # given on its own, such as 4_cts.odb, is timed on placement estimates unless

@@ -11,7 +11,7 @@ STA          ?= sta -no_init -no_splash -exit
 SLICE_RUN := $(SIGNOFF_OUT)/dwc_slice
 TOP_RUN   := $(SIGNOFF_OUT)/tracery_dwc
 
-.PHONY: signoff signoff-scripts signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \
+.PHONY: signoff signoff-eco signoff-scripts signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \
         signoff-scan signoff-xcheck
 
 include scripts/memory_clock.mk
@@ -21,12 +21,31 @@ include scripts/memory_clock.mk
 # ------------------------------------------------------------------------------
 
 # Every step runs even after a failure, so one run lists all the open work,
-# and the target fails at the end if any step failed.
+# and the target fails at the end if any step failed. The frozen levels are
+# judged first, then the kit-update ECO of each, with the project's own
+# checks on both sets.
+SIGNOFF_ECO_OUT := build/signoff_eco
+
 signoff: slice-final top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/dwc_slice.toml --out $(SLICE_RUN) || status=1; \
 	$(SIGNOFF) run signoff/tracery_dwc.toml --out $(TOP_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory -k signoff-eco || status=1; \
+	exit $$status
+
+# The ECO runs keep the command's own folder names, and the project's checks
+# read them through links under the names the frozen runs use.
+signoff-eco: top-eco-final
+	@status=0; \
+	$(SIGNOFF) run signoff/dwc_slice_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/tracery_dwc_eco.toml || status=1; \
+	mkdir -p $(SIGNOFF_ECO_OUT); \
+	ln -sfn ../signoff/dwc_slice_eco $(SIGNOFF_ECO_OUT)/dwc_slice; \
+	ln -sfn ../signoff/tracery_dwc_eco $(SIGNOFF_ECO_OUT)/tracery_dwc; \
+	$(MAKE) --no-print-directory -k signoff-scripts SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
+	  SCRIPTS_OUT=build/signoff_scripts_eco MEMORY_CLOCK_SUFFIX=_eco \
+	  TOP_FINAL_CHECK=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-scripts: signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \
@@ -48,7 +67,7 @@ signoff-slvt:
 signoff-floorplan:
 	@mkdir -p $(SCRIPTS_OUT)
 	openroad -python -exit -no_splash scripts/check_floorplan_targets.py \
-	  --slice $(SLICE_PLACED) --top $(TOP_RESULTS)/6_final.odb \
+	  --slice $(SLICE_PLACED) --top $(or $(TOP_FINAL_CHECK),$(TOP_RESULTS)/6_final.odb) \
 	  --report $(SCRIPTS_OUT)/floorplan_targets.rpt
 
 # One sta session for each mode and corner, because a session holds one SDC

@@ -1,0 +1,143 @@
+# ==============================================================================
+# eco.mk  Kit-update ECO of the slice and the top
+# ==============================================================================
+
+ECO_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ECO_ROOT   := $(abspath $(ECO_MK_DIR)/..)
+ECO_DIR    := $(ECO_MK_DIR)/eco
+FLOW_HOME  ?= /opt/orfs/flow
+
+# ------------------------------------------------------------------------------
+# Updated kit and ECO settings
+# ------------------------------------------------------------------------------
+
+KIT_UPDATE_FILES = $(KIT_UPDATE_DONT_USE) $(KIT_UPDATE_SET_RC) $(KIT_UPDATE_RULES)
+
+ECO_THREADS ?= 8
+
+# Read when a stage runs, after the kit update has written the list.
+ECO_DONT_USE = $(DONT_USE_PLACE) $(shell cat $(KIT_UPDATE_DONT_USE) 2>/dev/null)
+
+# Repair works on parasitics extracted with sign-off's rules, so it needs
+# less margin than the flow, which repairs on estimates. New nets carry no
+# wire until they are routed, and on the slice setup came out 6 ps below
+# what repair had seen. The slice keeps 6 ps of hold, as flat timing of the
+# hierarchy reads 4 to 6 ps less.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 6
+
+ECO_ARGS = DONT_USE_CELLS="$(ECO_DONT_USE)" \
+           SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+           RCX_RULES=$(KIT_UPDATE_RULES) KIT_UPDATE_SET_RC=$(KIT_UPDATE_SET_RC)
+
+ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
+
+# Extraction of the frozen database, repair and routing, extraction of the
+# result, then the check of macros and banned cells. Each extraction has a
+# session of its own, because the router misreads wires that OpenRCX has
+# reordered. Arguments: ORFS command, frozen results, ECO results.
+eco_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
+              RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_before run \
+            && $(1) ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
+              RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run \
+            && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb ECO_SDC=$(3)/6_1_fill.sdc \
+              RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_after run \
+            && $(ECO_CHECK) --start $(2)/6_final.odb --eco $(3)/6_1_fill.odb \
+              --banned $(KIT_UPDATE_DONT_USE)
+
+# ------------------------------------------------------------------------------
+# Slice locations
+# ------------------------------------------------------------------------------
+
+SLICE_ECO_OUT     := $(ECO_ROOT)/build/dwc_slice_eco
+SLICE_ECO_RESULTS  = $(SLICE_ECO_OUT)/results/asap7/dwc_slice/base
+SLICE_ECO_STAMPS   = $(SLICE_ECO_OUT)/stamps
+SLICE_ECO_LOGS     = $(SLICE_ECO_OUT)/stage_logs
+
+SLICE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_ECO_OUT) \
+                 SLICE_SDC=$(SLICE_SDC) NUM_CORES=$(ECO_THREADS) \
+                 LAYER_PARASITICS_FILE=$(ECO_DIR)/slice_rc.tcl $(ECO_ARGS)
+
+SLICE_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(FLOW_MK_DIR)/dwc_slice/late_stages.mk \
+                   $(SLICE_STAMPS)/final $(KIT_UPDATE_FILES) \
+                   $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/slice_rc.tcl $(ECO_DIR)/check_eco.py
+SLICE_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(SLICE_ECO_STAMPS)/eco \
+                         $(KIT_UPDATE_FILES) $(ECO_DIR)/slice_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Top locations
+# ------------------------------------------------------------------------------
+
+TOP_ECO_OUT     := $(ECO_ROOT)/build/tracery_dwc_eco
+TOP_ECO_RESULTS  = $(TOP_ECO_OUT)/results/asap7/tracery_dwc/base
+TOP_ECO_STAMPS   = $(TOP_ECO_OUT)/stamps
+TOP_ECO_LOGS     = $(TOP_ECO_OUT)/stage_logs
+TOP_ECO_VIEWS    = $(TOP_ECO_OUT)/views
+
+# The top is timed on the ECO slice's views and merged with its GDS.
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_OUT) \
+               TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(ECO_THREADS) \
+               LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(ECO_ARGS)
+
+TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE_SDC) \
+                      $(TOP_MK_DIR)/tracery_dwc/slice_views.tcl
+TOP_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk \
+                 $(TOP_MK_DIR)/tracery_dwc/grt_layers.tcl \
+                 $(TOP_STAMPS)/final $(TOP_ECO_STAMPS)/views $(KIT_UPDATE_FILES) \
+                 $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py
+TOP_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_ECO_STAMPS)/eco \
+                       $(SLICE_ECO_STAMPS)/final $(KIT_UPDATE_FILES) $(ECO_DIR)/top_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Slice stages
+# ------------------------------------------------------------------------------
+
+.PHONY: slice-eco slice-eco-final slice-eco-views
+
+# Repair of the frozen routed slice, written as its fill stage.
+slice-eco: slice-final kit-update
+	$(FLOW_COMMON)/run_stage.sh $(SLICE_ECO_STAMPS)/eco $(SLICE_ECO_LOGS)/eco.log \
+	  "$(SLICE_ECO_INPUTS)" '$(ECO_ARGS)' \
+	  "$(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/eco_summary.json" \
+	  bash -c '$(call eco_stage,$(SLICE_ECO_ORFS),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS))'
+
+# The flow's report and GDS steps, with the updated rules
+slice-eco-final: slice-eco
+	$(FLOW_COMMON)/run_stage.sh $(SLICE_ECO_STAMPS)/final $(SLICE_ECO_LOGS)/final.log \
+	  "$(SLICE_ECO_FINAL_INPUTS)" '$(ECO_ARGS)' \
+	  "$(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.gds" \
+	  bash -c '$(SLICE_ECO_ORFS) do-6_report do-gds \
+	           && cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc'
+
+# Abstract and timing views of the ECO slice for the top, one corner a session
+slice-eco-views: slice-eco-final
+	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/views $(TOP_ECO_LOGS)/views.log \
+	  "$(TOP_ECO_VIEW_INPUTS)" "" \
+	  "$(TOP_ECO_VIEWS)/dwc_slice.lef $(TOP_ECO_VIEWS)/dwc_slice_slow.lib $(TOP_ECO_VIEWS)/dwc_slice_fast.lib $(TOP_ECO_VIEWS)/dwc_slice_typical.lib" \
+	  bash -c 'for corner in slow fast typical; do \
+	             $(TOP_ECO_ORFS) SLICE_ODB=$(SLICE_ECO_RESULTS)/6_final.odb \
+	               SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef SLICE_SDC=$(TOP_SLICE_SDC) \
+	               VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=slice_views_$$corner \
+	               RUN_SCRIPT=$(TOP_MK_DIR)/tracery_dwc/slice_views.tcl run || exit 1; \
+	           done'
+
+# ------------------------------------------------------------------------------
+# Top stages
+# ------------------------------------------------------------------------------
+
+.PHONY: top-eco top-eco-final
+
+top-eco: top-final slice-eco-views kit-update
+	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/eco $(TOP_ECO_LOGS)/eco.log \
+	  "$(TOP_ECO_INPUTS)" '$(ECO_ARGS)' \
+	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_summary.json" \
+	  bash -c '$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS))'
+
+top-eco-final: top-eco
+	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/final $(TOP_ECO_LOGS)/final.log \
+	  "$(TOP_ECO_FINAL_INPUTS)" '$(ECO_ARGS)' \
+	  "$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.gds" \
+	  bash -c '$(TOP_ECO_ORFS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds do-6_report do-gds \
+	           && cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc'

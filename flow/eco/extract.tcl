@@ -1,0 +1,104 @@
+# ==============================================================================
+# extract.tcl  Extraction and timing figures around the ECO
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set session_start [clock seconds]
+set label $::env(ECO_LABEL)
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+# ------------------------------------------------------------------------------
+# Extraction with the updated rules
+# ------------------------------------------------------------------------------
+
+# OpenRCX reorders the wires of the database it extracts, and the detailed
+# router then misreads them (hundreds of thousands of shorts on an unchanged
+# slice). Each extraction therefore has a session of its own, and the repair
+# session reads its SPEF.
+set spef $::env(OBJECTS_DIR)/eco_$label.spef
+file mkdir $::env(OBJECTS_DIR)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+
+# One set of rules serves both corners.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+set figures [dict create \
+  setup_wns_slow_ps [sta::worst_slack -max -scene slow] \
+  setup_tns_slow_ps [sta::total_negative_slack -max -scene slow] \
+  setup_wns_fast_ps [sta::worst_slack -max -scene fast] \
+  hold_wns_fast_ps  [sta::worst_slack -min -scene fast] \
+  hold_tns_fast_ps  [sta::total_negative_slack -min -scene fast] \
+  hold_wns_slow_ps  [sta::worst_slack -min -scene slow] \
+  slew_violations   [sta::max_slew_violation_count] \
+  cap_violations    [sta::max_capacitance_violation_count]]
+
+dict for {name value} $figures {
+  set shown [expr { [string is integer -strict $value] ? $value : [format %.1f $value] }]
+  dict set figures $name $shown
+  utl::info FLW 980 [format "ECO %-7s %-18s %8s" $label $name $shown]
+}
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+
+set figures_file [open $::env(OBJECTS_DIR)/eco_$label.figures w]
+puts $figures_file [list $figures [expr { [clock seconds] - $session_start }]]
+close $figures_file
+
+# ------------------------------------------------------------------------------
+# Summary beside the ECO database
+# ------------------------------------------------------------------------------
+
+proc read_figures { name } {
+  set handle [open $::env(OBJECTS_DIR)/eco_$name.figures]
+  set contents [read $handle]
+  close $handle
+  return $contents
+}
+
+proc json_object { values indent } {
+  set fields {}
+  dict for {name value} $values {
+    lappend fields "$indent  \"$name\": $value"
+  }
+  return "\{\n[join $fields ",\n"]\n$indent\}"
+}
+
+if { $label == "after" } {
+  lassign [read_figures before] before before_runtime
+  lassign [read_figures after] after after_runtime
+  lassign [read_figures changes] changes runtime
+  set runtime [dict merge [dict create extract_before $before_runtime] $runtime \
+                 [dict create extract_after $after_runtime]]
+  set total 0
+  dict for {step seconds} $runtime {
+    incr total $seconds
+  }
+  dict set runtime total $total
+
+  set summary [open $::env(RESULTS_DIR)/eco_summary.json w]
+  puts $summary "\{"
+  puts $summary "  \"design\": \"$::env(DESIGN_NAME)\","
+  puts $summary "  \"start\": \"[dict get $changes start]\","
+  puts $summary "  \"before\": [json_object $before {  }],"
+  puts $summary "  \"after\": [json_object $after {  }],"
+  foreach name {cells_added cells_resized cells_removed cells_moved nets_rerouted route_drc} {
+    puts $summary "  \"$name\": [dict get $changes $name],"
+  }
+  puts $summary "  \"runtime_s\": [json_object $runtime {  }]"
+  puts $summary "\}"
+  close $summary
+}
