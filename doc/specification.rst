@@ -731,17 +731,28 @@ has twice as many M7 pins as in slice run 7 (at 4.32 um pitch instead of
 pins were already at their maximum width and could only be added. The bump
 array is unchanged.
 
-The grid as built and its measured drop by segment are given in the
-following table.
+The sign-off solver draws each slice pin's current at one node, the middle
+of the pin strap (y = 90.585 um), so a VDD and a VSS M8 strap stand 0.5 um
+either side of that row, and a VDD M9 strap is centred under the first bump
+column. The measured drop is split in the following table from the solver's
+node voltages and branch currents. The solver reports no node voltage on M8
+or M9, so the spreading from the bumps, the M8 straps and the vias onto the
+slice pins are given together.
 
-===================================  =====================  ==========
-Segment                              First run (top run 5)  This run
-===================================  =====================  ==========
-bump spreading on M9
-M8 straps
-vias onto the slice's M7 pins
-slice M7 and below
-===================================  =====================  ==========
+=============================================  =====================  =====================
+Segment, VDD                                   Top run 5, 332.9 mW    Top run 6, 170.8 mW
+=============================================  =====================  =====================
+bumps to the slice pin strap, M9, M8 and vias  6.0% (42 mV)           1.4% (9.9 mV)
+last segment of M7 into the drawing point      2.5% (17 mV)           included above
+worst top cell row above the slices            not the worst point    3.37% (23.6 mV)
+worst point                                    8.44%, ``u_slice3``    3.37%, top cell row
+=============================================  =====================  =====================
+
+In top run 6 the worst point is one cell row directly above the slices,
+east of x = 394 um. pdngen stops the top's M5 straps at the slices' 0.54 um
+halo, so that row's VDD rail has no via and is fed along 30 to 40 um of M1
+and M2. The next run gives the slices a halo of 0.27 um on their north side
+in the top grid.
 
 11. Timing budgets
 ==================

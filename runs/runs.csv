@@ -24,3 +24,6 @@ slice_r07_m7_640,dwc_slice,signoff (routed),0.006,0.000,0.004,0,0,4249.1,54.4,84
 top_r05_first_signoff,tracery_dwc,signoff (routed),0.016,0.000,-0.005,0,6,2962.1,64.0,845d93c
 slice_r08a_icgx4,dwc_slice,global routing (stopped in detailed routing),-0.032,n/a,0.015,0,n/a,n/a,n/a,2c715f1
 slice_r08_gated_memory_clocks,dwc_slice,signoff (routed),0.001,0.000,0.007,0,0,4260.5,n/a,c0e43cb
+top_r06a_fork_delay,tracery_dwc,clock tree (stopped: fork delayed by 87 ps),n/a,n/a,n/a,n/a,n/a,n/a,n/a,686d689
+top_r06b_oom,tracery_dwc,detailed routing (killed: out of memory),0.015,0.000,0.015,0,n/a,n/a,n/a,b7f2b65
+top_r06_gated_grid_trunk,tracery_dwc,signoff (routed),0.012,0.000,0.000,0,0,2999.1,n/a,b7f2b65
