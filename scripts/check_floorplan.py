@@ -260,23 +260,28 @@ def clock_root(net):
 
 def scan_sinks(net):
     """Scan inputs on a net, through the port buffer and repair buffers."""
-    for _ in range(16):
+    pending = [net]
+    seen = set()
+    while pending and len(seen) < 64:
+        current = pending.pop(0)
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
         sinks = [
-            iterm for iterm in net.getITerms()
+            iterm for iterm in current.getITerms()
             if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())
         ]
         if sinks:
-            return sinks, net
-        buffers = [
-            iterm for iterm in net.getITerms()
-            if iterm.isInputSignal() and CHAIN_BUFFER.match(iterm.getInst().getMaster().getName())
-        ]
-        if len(buffers) != 1:
-            return [], net
-        output = [iterm for iterm in buffers[0].getInst().getITerms() if iterm.isOutputSignal()]
-        if len(output) != 1 or output[0].getNet() is None:
-            return [], net
-        net = output[0].getNet()
+            return sinks, current
+
+        # A flop's output can feed its logic and the chain through separate
+        # buffers, so every buffer on the net is followed.
+        for iterm in current.getITerms():
+            if not (iterm.isInputSignal() and CHAIN_BUFFER.match(iterm.getInst().getMaster().getName())):
+                continue
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append(output.getNet())
     return [], net
 
 
