@@ -230,7 +230,9 @@ FF      340          +/- 30 ps   310 to 370
 Insertion and skew are measured on the sign-off runs by
 ``scripts/clock_report.tcl`` (``make signoff-clocks``), in flat timing of
 both levels. The measured figures of each state are given in the following
-table, in ps.
+table, in ps. The frozen figures come from top run 6 with slice run 8. TT is
+not part of the sign-off script's corners, and the ECO top has not been
+judged in this release.
 
 .. list-table::
    :header-rows: 1
@@ -245,46 +247,46 @@ table, in ps.
      - Skew across the hierarchy
    * - frozen
      - SS
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - 540.9
+     - 522.5
+     - 53.8 (output group, open)
+     - 610.4 (open)
+     - 112.3 (open)
    * - frozen
      - TT
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - frozen
      - FF
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - 345.3
+     - 330.4
+     - 42.5
+     - 387.5
+     - 69.7
    * - ECO
      - SS
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ECO
      - TT
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - ECO
      - FF
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
-     - see table of targets in the README
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 5. Resets
 =========
@@ -397,16 +399,16 @@ The shares and the measured drop are given in the following table.
      - Measured, ECO
    * - inside the slice, M7 pins to cells
      - 0.4%
-     - see table of targets in the README
-     - see table of targets in the README
+     - 0.134% VDD, 0.138% VSS (slice run 8)
+     - not run
    * - bumps to slice pins and top cells
      - 2.1%
-     - see table of targets in the README
-     - see table of targets in the README
+     - 3.37% VDD (open), 1.32% VSS (top run 6)
+     - not run
    * - total per rail
      - 2.5%
-     - see table of targets in the README
-     - see table of targets in the README
+     - 3.37% VDD at a top cell (open), 1.55% at the slices' cells; 1.46% VSS
+     - not run
 
 8. Slice and top abstracts
 ==========================
@@ -544,5 +546,15 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-placeholder                 placeholder
+Top IR drop                 3.37% on VDD in the cell row above the slices,
+                            whose rail misses the M5 straps (top run 6)
+Clock insertion and skew    610.4 ps and 112.3 ps at SS against 600 and 100
+Top clock slew              77.5 ps at TT on 7 pins against 60
+Stream port registers       output group 53.8 ps from its mean at SS
+Scan inputs to the slices   no port buffer, wires up to 0.92 ns of slew
+Slice ECO setup             -2.3 ps at SS after the kit update, not repaired
+Top ECO                     not judged in this release
 ==========================  ==================================================
+
+The causes and the next fix of each are recorded in the repository's run
+records and in ``signoff/pending``.

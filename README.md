@@ -11,54 +11,75 @@ top `tracery_dwc` with four hardened copies of the partition `dwc_slice`
 
 ![Routed top: M8 and M9 grid over the four slices along the south edge, the reference memories in the west column and the band along the north edge](doc/img/top_routed.png)
 
-The picture is the routed top of top run 5, drawn by the flow's final report
+The picture is the routed top of top run 6, drawn by the flow's final report
 and reduced: the M8 and M9 supply grid covers the die, the four slices stand
 along the south edge, and the band with the queue, links and gather runs
-along the north edge. The routed slice is in `doc/img/slice_routed.png`.
+along the north edge. The routed slice is in `doc/img/slice_routed.png` and
+the top's drop map in `doc/img/top_ir_drop.png`.
 
 ## Status
 
-The design is **not signed off**. The slice gives `SIGNOFF OPEN` with its
-static IR drop the only open item. The top is routed with no router marker,
-and its first full sign-off run left the misses listed in `signoff/pending`:
-hold at FF on 12 scan inputs, scan input slew, the clock trunk's insertion
-and skew, six DRC markers on the trunk, and an IR drop far over its share,
-because every slice draws 77 mW where the plan assumed 28 mW. The RTL is frozen at commit
-e5b92ac with the outline of 430.272 x 215.136 um; after the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+The design is **not signed off** at either level, frozen or ECO.
+
+- **Slice, frozen (slice run 8).** Every check of the sign-off command passed
+  on the gated slice, with setup +1.0 ps at SS. The run's verdict was FAIL on
+  two items of bookkeeping only, an empty pending row and the power recorded
+  from run 7, both since cleared; a clean run has not been repeated since.
+- **Top, frozen (top run 6).** Hold, crossings and DRC now pass. IR drop
+  (3.37% on VDD in one cell row above the slices), the clock's insertion
+  (610 ps) and skew (112 ps) at SS, seven clock pins over 60 ps of slew, and
+  the unbuffered scan inputs to the slices stay open in `signoff/pending`,
+  each with its cause and the fix of the next run.
+- **Kit-update ECO.** The update is written by `make kit-update`, and the
+  ECO stages (`make slice-eco-final`, `make top-eco-final`) repair the frozen
+  routed databases. The slice's first ECO left setup 2.3 ps short at SS
+  (slice ECO run 1), and the top's ECO has not been judged. Release 1.0 is
+  not made: it waits for both levels to sign off, frozen and ECO.
+
+The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
+um. One change followed, with its reason in the IR reports of slice run 7 and
+top run 5: every memory clock is gated by its own access (commit a9f86d7).
 
 The table gives the targets against what has been measured, each with the
 run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,956 with `REQUANT_COUNT` 1 | slice sign-off run 7 |
+| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,551 with `REQUANT_COUNT` 1 | slice sign-off run 8 |
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
-| Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 44 of 44 on the slice netlists | slice sign-off run 7 |
-| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` |
+| Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 22 of 22 at each level | slice run 8, top run 6 |
+| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` on a9f86d7 |
 | Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | `signoff run --only mutants` on a9f86d7 |
-| Slice setup and hold, SS | no negative slack | setup +5.8 ps, hold +4.2 ps (FF hold +7.4 ps) | slice sign-off run 7 |
-| Slice clock | skew, slew | mean arrival 237.6 ps at SS, skew 50.7 ps, slew 21.3 ps | slice sign-off run 7 |
-| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off run 7 |
-| Slice IR drop | 0.5% per rail | 0.543% VDD, 0.557% VSS (open) | slice sign-off run 7 |
-| Slice power | recorded | 77.4 mW, memories 67.6 mW | slice sign-off run 7 |
-| Slice utilization | 52% at placement | 51.8% placed, 54.4% routed | `make signoff-floorplan`, slice sign-off run 7 |
-| Slice SLVT share | at most 25%, no SLVT state cell | 14.8%, none | `scripts/check_slvt.py` on run 7 |
-| Scan | chains of at most 300 flops | slice 16 chains, 206 to 211 flops; top 24 chains, at most 159 | stitch logs, `make scan-sim` |
-| Outline | 2:1, long side east-west | 430.272 x 215.136 um | top floorplan |
-| Channels between slices | at most 12 um | 10.908 um | top floorplan |
-| Top setup and hold, routed | no negative slack | setup +15.6 ps at SS; hold +13.7 ps at SS, -4.7 ps at FF on 12 scan inputs (open) | top sign-off runs 5 |
-| Flat timing of the hierarchy | no negative slack | setup +5.8 ps at SS; hold -4.7 ps at FF (open) | `scripts/flat_sta.tcl`, top run 5 |
-| Insertion delay from the corner pin | at most 600 ps | 626.3 ps at SS, 413.0 ps at FF (open) | `scripts/clock_report.tcl`, top run 5 |
-| Skew across the hierarchy | at most 100 ps | 111.6 ps at SS, 85.9 ps at FF (open) | `scripts/clock_report.tcl`, top run 5 |
-| Slice's own insertion | at most 300 ps | 242 ps at SS | `scripts/clock_report.tcl`, top run 5 |
-| Top DRC, LVS, routing | clean | 6 markers of M6.W.3 on the trunk (open), LVS pass, 0 router markers | top sign-off run 5 |
-| Top IR drop | 2.0% per rail | 8.44% VDD, 7.14% VSS (open) | top sign-off run 5 |
-| Top power | recorded | 332.9 mW, slices 4 x 77.4 mW | top sign-off run 5 |
-| Top SLVT share | at most 25%, no SLVT state cell | 14.7%, none | `scripts/check_slvt.py`, top run 5 |
-| Top utilization | recorded | 64.0% | top sign-off run 5 |
+| Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off run 8 |
+| Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off run 8 |
+| Slice memory clock pins | within 60 ps of their registers, no negative slack | 14 to 40 ps before the earliest register; read-out setup +1.0 ps | `make memory-clock-check`, slice run 8 |
+| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off run 8 |
+| Slice IR drop | 0.4% per rail | 0.134% VDD, 0.138% VSS | slice sign-off run 8 |
+| Slice power | recorded | 39.0 mW | slice sign-off run 8 |
+| Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice run 8 |
+| Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice run 8 |
+| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, runs 8 and 6 |
+| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top run 6 |
+| Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
+| Channels between slices | at most 12 um | 10.908 um | `make signoff-floorplan`, top run 6 |
+| Top setup and hold, routed | no negative slack | setup +11.8 ps at SS; hold +21.4 ps at SS, +0.2 ps at FF | top sign-off run 6 |
+| Flat timing of the hierarchy | no negative slack | setup +1.0 ps at SS; hold +0.2 ps at FF; shift hold -0.8 ps at FF (open) | `scripts/flat_sta.tcl`, top run 6 |
+| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 610.4 ps at SS (open), 387.5 ps at FF | `scripts/clock_report.tcl`, top run 6 |
+| Skew across the hierarchy | at most 100 ps | 112.3 ps at SS (open), 69.7 ps at FF | `scripts/clock_report.tcl`, top run 6 |
+| Slice's own insertion | at most 300 ps | 252 ps at SS | `scripts/clock_report.tcl`, top run 6 |
+| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 540.9 and 522.5 ps, FF 345.3 and 330.4 ps; output group 53.8 ps from its mean at SS (open) | `scripts/clock_report.tcl`, top run 6 |
+| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 77.5 ps on 7 pins, 52.2 ps on one register (open) | top sign-off run 6 |
+| Top DRC, LVS, routing | clean | 0, pass, 0 router markers | top sign-off run 6 |
+| Top IR drop | 2.1% per rail | 3.37% VDD (open), 1.32% VSS | top sign-off run 6 |
+| Top power | recorded | 170.8 mW | top sign-off run 6 |
+| Top SLVT share | at most 25%, no SLVT state cell | 13.8%, none | `scripts/check_slvt.py`, top run 6 |
+| Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
+| Slice ECO, setup at SS | no negative slack | -2.3 ps before and after the repair (open); frozen +1.0 ps | slice ECO run 1 |
+| Slice ECO, hold | no negative slack | +10.5 ps at FF, +18.0 ps at SS | slice ECO run 1 |
+| Slice ECO, changes | sizing and buffering only, no banned cell | 11 cells resized, 0 added, 52 nets rerouted, 0 route DRC; no banned cell, memories in place | slice ECO run 1 |
+| Top ECO | sign-off under the updated kit | not judged in this release | - |
 
 The mutant survivors are untested at the ports, and each is argued
 equivalent there. An inverted bit of one bank's registered word address
@@ -103,18 +124,23 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs rumur from
 Debian's packages and runs outside CI. Beside the command, short scripts of
 the project's own measure the targets that it does not: scan shift through
 every chain, the four-state reset simulation, flat timing of the whole
-hierarchy, insertion delay and skew from the corner pin, SLVT share,
-utilization and the channels between slices.
+hierarchy, insertion delay and skew from the corner pin, the memory clock
+pins against their registers, SLVT share, utilization and the channels
+between slices, and no banned cell after the ECO.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: model self-test, vectors, lock, design, bench, mutants and coverage of both levels, the four-state reset check, the slice flow through placement with its checks, and the early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, then the project's own checks (hours, outside CI) |
+| `make signoff` | rebuilds both levels to GDS and their kit-update ECO, runs `signoff run` on all four, then the project's own checks on each set (hours, outside CI) |
 | `make model` | the rumur model checks (outside CI, about 2 minutes) |
 | `make slice-final`, `make top-final` | the flow of each level to GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make scan-sim`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
+| `make memory-clock-check LEVEL=...` | each memory clock pin's arrival against its registers, with their slacks |
+| `make kit-update` | writes the updated kit files (banned cells, layer RC, extraction rules) into `build/kit_update` and checks them |
+| `make slice-eco-final`, `make top-eco-final` | the kit-update ECO of each frozen routed level; `make slice-eco-views` writes the ECO slice's views |
+| `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, SDC and sign-off reports of every level into `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed.
