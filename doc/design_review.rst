@@ -128,9 +128,11 @@ The findings are listed in the following table.
        registers, which eats the 400 ps and 450 ps stream budgets.
      - medium
      - An insertion target for each corner is agreed with the NPU for the
-       stream port registers and checked by the project's insertion script.
-       The script is not built yet.
-     - first clock tree run
+       stream port registers (specification section 9.2) and checked by
+       ``scripts/clock_report.tcl``, which fails outside the window or when a
+       register lies more than 50 ps from its group's mean.
+     - top run 6: windows met at SS and FF, output group 53.8 ps from its
+       mean at SS (open)
    * - DR-14
      - The outcome of a frame cut short by ``in_last`` was not defined
        (readout length, FRAME_DONE, the boundary for ``CTRL.ENABLE``).
