@@ -50,6 +50,18 @@ parasitics, but the detailed router reworks every net in a fresh session, and
 the routed result returned to -2.3 ps. The same happened on a copy of slice
 run 7, where the repaired slack came out 6 to 13 ps below what repair saw.
 
+``signoff run signoff/dwc_slice_eco.toml -j 6`` judged the ECO slice with the
+updated extraction rules at every corner. It passed 28 checks, frozen among
+them (outline, pins, their order, ports and logic unchanged), and failed on
+setup and on the record, which holds no ECO figures yet.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002315 ns (at least 0), g_bank[7].u_bank.u_sram.u_macro/rdata_out[32] to g_bank[7].u_bank.sum[63]$_DFF_P_/D; 1 of 7534 endpoints miss
+   pass hold/func/SS: 0.011881 ns
+   pass total: 39.08 mW on the run test=workload, mode func, corner TT
+   SIGNOFF FAIL dwc_slice_eco (not signed off): 28 passed; failed: slack, record
+
 3. Open
 =======
 

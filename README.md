@@ -76,8 +76,8 @@ run that measured it.
 | Top power | recorded | 170.8 mW | top sign-off run 6 |
 | Top SLVT share | at most 25%, no SLVT state cell | 13.8%, none | `scripts/check_slvt.py`, top run 6 |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
-| Slice ECO, setup at SS | no negative slack | -2.3 ps before and after the repair (open); frozen +1.0 ps | slice ECO run 1 |
-| Slice ECO, hold | no negative slack | +10.5 ps at FF, +18.0 ps at SS | slice ECO run 1 |
+| Slice ECO, setup at SS | no negative slack | -2.3 ps before and after the repair (open); frozen +1.0 ps | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
+| Slice ECO, hold, DRC, LVS, IR, frozen | as frozen | hold +10.5 ps at FF, +11.9 ps at SS; DRC 0, LVS pass; IR 0.134/0.138%; 39.1 mW; frozen outline, pins, order, ports and logic unchanged | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, changes | sizing and buffering only, no banned cell | 11 cells resized, 0 added, 52 nets rerouted, 0 route DRC; no banned cell, memories in place | slice ECO run 1 |
 | Top ECO | sign-off under the updated kit | not judged in this release | - |
 
