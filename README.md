@@ -113,8 +113,9 @@ derate and are estimates. Open items are listed in `signoff/pending`.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks for both levels |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `doc/` | specification, interface specification, design review, model checking |
+| `doc/` | specification, interface specification, integration notes, design review, model checking |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | RTL and test patches of an ECO (none for the kit update) |
 
 ## Tools
 
