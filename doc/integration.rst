@@ -553,7 +553,8 @@ Top clock slew              77.5 ps at TT on 7 pins against 60
 Stream port registers       output group 53.8 ps from its mean at SS
 Scan inputs to the slices   no port buffer, wires up to 0.92 ns of slew
 Slice ECO setup             -2.3 ps at SS after the kit update, not repaired
-Top ECO                     not judged in this release
+Top ECO                     repaired on its own extraction (setup +16.2 ps,
+                            hold +4.6 ps), not judged in this release
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

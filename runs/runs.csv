@@ -28,3 +28,4 @@ top_r06a_fork_delay,tracery_dwc,clock tree (stopped: fork delayed by 87 ps),n/a,
 top_r06b_oom,tracery_dwc,detailed routing (killed: out of memory),0.015,0.000,0.015,0,n/a,n/a,n/a,b7f2b65
 top_r06_gated_grid_trunk,tracery_dwc,signoff (routed),0.012,0.000,0.000,0,0,2999.1,n/a,b7f2b65
 slice_eco_r01_kit_update,dwc_slice,kit-update ECO (routed),-0.002,-0.002,0.011,0,0,n/a,n/a,6ab584b
+top_eco_r01_kit_update,tracery_dwc,kit-update ECO (routed; not judged),0.016,0.000,0.005,0,0,n/a,n/a,6ab584b

@@ -33,7 +33,8 @@ The design is **not signed off** at either level, frozen or ECO.
 - **Kit-update ECO.** The update is written by `make kit-update`, and the
   ECO stages (`make slice-eco-final`, `make top-eco-final`) repair the frozen
   routed databases. The slice's first ECO left setup 2.3 ps short at SS
-  (slice ECO run 1), and the top's ECO has not been judged. Release 1.0 is
+  (slice ECO run 1). The top's ECO repaired setup and hold on its own
+  extraction (top ECO run 1) but has not been judged by the command. Release 1.0 is
   not made: it waits for both levels to sign off, frozen and ECO.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
@@ -79,7 +80,7 @@ run that measured it.
 | Slice ECO, setup at SS | no negative slack | -2.3 ps before and after the repair (open); frozen +1.0 ps | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, hold, DRC, LVS, IR, frozen | as frozen | hold +10.5 ps at FF, +11.9 ps at SS; DRC 0, LVS pass; IR 0.134/0.138%; 39.1 mW; frozen outline, pins, order, ports and logic unchanged | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, changes | sizing and buffering only, no banned cell | 11 cells resized, 0 added, 52 nets rerouted, 0 route DRC; no banned cell, memories in place | slice ECO run 1 |
-| Top ECO | sign-off under the updated kit | not judged in this release | - |
+| Top ECO | no negative slack under the updated kit | ECO's own extraction: setup -13.2 to +16.2 ps at SS, hold -2.1 to +4.6 ps at FF, 19 cells added, 16 resized, 0 route DRC, no banned cell; not judged by the sign-off command | top ECO run 1 |
 
 The mutant survivors are untested at the ports, and each is argued
 equivalent there. An inverted bit of one bank's registered word address
