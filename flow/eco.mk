@@ -19,16 +19,22 @@ ECO_THREADS ?= 8
 ECO_DONT_USE = $(DONT_USE_PLACE) $(shell cat $(KIT_UPDATE_DONT_USE) 2>/dev/null)
 
 # Repair works on parasitics extracted with sign-off's rules, so it needs
-# less margin than the flow, which repairs on estimates. New nets carry no
-# wire until they are routed, and on the slice setup came out 6 ps below
-# what repair had seen. The slice keeps 6 ps of hold, as flat timing of the
+# less margin than the flow, which repairs on estimates. Nets that repair
+# touches are estimated again from the incremental global routes, which hold
+# no route for a net that only its detailed wires carry, so repair reads them
+# too light: in slice ECO run 2, at a 25 ps margin, it saw +20.6 ps where the
+# routed result gave -2.1. A larger margin therefore buys little, and a path
+# that a memory launches gets its clock gate fed from higher in the tree
+# instead (eco.tcl). Both levels keep 6 ps of hold, as flat timing of the
 # hierarchy reads 4 to 6 ps less.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 6
 
-ECO_ARGS = DONT_USE_CELLS="$(ECO_DONT_USE)" \
-           SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-           RCX_RULES=$(KIT_UPDATE_RULES) KIT_UPDATE_SET_RC=$(KIT_UPDATE_SET_RC)
+ECO_KIT_ARGS = DONT_USE_CELLS="$(ECO_DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+               SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+               RCX_RULES=$(KIT_UPDATE_RULES) KIT_UPDATE_SET_RC=$(KIT_UPDATE_SET_RC)
+SLICE_ECO_ARGS = $(ECO_KIT_ARGS)
+TOP_ECO_ARGS   = $(ECO_KIT_ARGS)
 
 ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
 
@@ -57,7 +63,7 @@ SLICE_ECO_LOGS     = $(SLICE_ECO_OUT)/stage_logs
 SLICE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_ECO_OUT) \
                  SLICE_SDC=$(SLICE_SDC) NUM_CORES=$(ECO_THREADS) \
-                 LAYER_PARASITICS_FILE=$(ECO_DIR)/slice_rc.tcl $(ECO_ARGS)
+                 LAYER_PARASITICS_FILE=$(ECO_DIR)/slice_rc.tcl $(SLICE_ECO_ARGS)
 
 SLICE_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(FLOW_MK_DIR)/dwc_slice/late_stages.mk \
                    $(SLICE_STAMPS)/final $(KIT_UPDATE_FILES) \
@@ -79,7 +85,7 @@ TOP_ECO_VIEWS    = $(TOP_ECO_OUT)/views
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_OUT) \
                TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(ECO_THREADS) \
-               LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(ECO_ARGS)
+               LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(TOP_ECO_ARGS)
 
 TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE_SDC) \
                       $(TOP_MK_DIR)/tracery_dwc/slice_views.tcl
@@ -99,14 +105,14 @@ TOP_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_ECO_STAMPS)/eco 
 # Repair of the frozen routed slice, written as its fill stage.
 slice-eco: slice-final kit-update
 	$(FLOW_COMMON)/run_stage.sh $(SLICE_ECO_STAMPS)/eco $(SLICE_ECO_LOGS)/eco.log \
-	  "$(SLICE_ECO_INPUTS)" '$(ECO_ARGS)' \
+	  "$(SLICE_ECO_INPUTS)" '$(SLICE_ECO_ARGS)' \
 	  "$(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/eco_summary.json" \
 	  bash -c '$(call eco_stage,$(SLICE_ECO_ORFS),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS))'
 
 # The flow's report and GDS steps, with the updated rules
 slice-eco-final: slice-eco
 	$(FLOW_COMMON)/run_stage.sh $(SLICE_ECO_STAMPS)/final $(SLICE_ECO_LOGS)/final.log \
-	  "$(SLICE_ECO_FINAL_INPUTS)" '$(ECO_ARGS)' \
+	  "$(SLICE_ECO_FINAL_INPUTS)" '$(SLICE_ECO_ARGS)' \
 	  "$(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.gds" \
 	  bash -c '$(SLICE_ECO_ORFS) do-6_report do-gds \
 	           && cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc'
@@ -131,13 +137,13 @@ slice-eco-views: slice-eco-final
 
 top-eco: top-final slice-eco-views kit-update
 	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/eco $(TOP_ECO_LOGS)/eco.log \
-	  "$(TOP_ECO_INPUTS)" '$(ECO_ARGS)' \
+	  "$(TOP_ECO_INPUTS)" '$(TOP_ECO_ARGS)' \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_summary.json" \
 	  bash -c '$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS))'
 
 top-eco-final: top-eco
 	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/final $(TOP_ECO_LOGS)/final.log \
-	  "$(TOP_ECO_FINAL_INPUTS)" '$(ECO_ARGS)' \
+	  "$(TOP_ECO_FINAL_INPUTS)" '$(TOP_ECO_ARGS)' \
 	  "$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.gds" \
 	  bash -c '$(TOP_ECO_ORFS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds do-6_report do-gds \
 	           && cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc'

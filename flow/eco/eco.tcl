@@ -45,6 +45,19 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # Fill cells are left out, since they are replaced after routing.
 set start_master [dict create]
 set start_location [dict create]
@@ -68,6 +81,87 @@ foreach net [$block getNets] {
 # Repair by sizing and buffering
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Memory read clocks
+# ------------------------------------------------------------------------------
+
+# A path that a memory launches can miss where sizing has nothing left: in
+# slice ECO run 1 and 2, bank 7's read-accumulate path (rdata_out to sum[63])
+# stayed 2.3 ps short, with its adder chain already SLVT and the gated read
+# clock only 1 ps ahead of the capturing registers. Such a memory's clock
+# gate is fed from one level higher in the tree, so that the memory launches
+# earlier, where the paths into the memory keep twice the margin after the
+# move. The clock stays the same clock through the same gate.
+proc worst_path_slack { args } {
+  set worst 1e30
+  set start ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if { $slack < $worst } {
+      set worst $slack
+      set start [get_property $path startpoint]
+    }
+  }
+  return [list $worst $start]
+}
+
+set margin $::env(SETUP_SLACK_MARGIN)
+set memory_lifts 0
+foreach inst [$block getInsts] {
+  if { ![string match $::env(MEMORY_MASTERS) [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  lassign [worst_path_slack -from [get_cells $name]] launch_slack start
+  if { $launch_slack >= $margin || $start == "" } {
+    continue
+  }
+  lassign [worst_path_slack -to [get_pins $name/*]] capture_slack
+  # The clock pin that launches the path, from the memory's timing arcs
+  set pin_name ""
+  foreach edge [get_timing_edges -to $start] {
+    set from [get_property $edge from_pin]
+    if { [lsearch -exact $::env(MEMORY_CLOCK_PINS) [get_property $from lib_pin_name]] >= 0 } {
+      set pin_name [get_property $from lib_pin_name]
+    }
+  }
+  if { $pin_name == "" } {
+    utl::warn FLW 987 "[get_full_name $start]: no memory clock pin launches it, left as it is"
+    continue
+  }
+  set gate [[[$inst findITerm $pin_name] getNet] getITerms]
+  set gate_inst ""
+  foreach iterm $gate {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      set gate_inst [$iterm getInst]
+    }
+  }
+  if { $gate_inst == "" } {
+    utl::warn FLW 983 "$name/$pin_name: no clock gate drives the pin, left as it is"
+    continue
+  }
+  set clock_iterm [$gate_inst findITerm CLK]
+  set driver [net_driver [$clock_iterm getNet]]
+  if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+    utl::warn FLW 984 "$name/$pin_name: the gate's clock has no tree buffer above it, left as it is"
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set earlier [expr { [get_property [iterm_pin $clock_iterm] arrival_max_rise]
+                      - [get_property [iterm_pin [net_driver $parent]] arrival_max_rise] }]
+  if { $capture_slack - $earlier < 2 * $margin } {
+    utl::warn FLW 985 [format "%s/%s: moving %.1f ps earlier would leave %.1f ps into the memory, left as it is" \
+                         $name $pin_name $earlier [expr { $capture_slack - $earlier }]]
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $parent
+  incr memory_lifts
+  utl::info FLW 986 [format "%s/%s: gate %s fed from %s, %.1f ps earlier (launch slack %.1f ps, into the memory %.1f ps)" \
+                       $name $pin_name [$gate_inst getName] [$parent getName] $earlier $launch_slack $capture_slack]
+}
+step_done memory_clocks
+
 # Fill is taken out so that new cells find room, and put back after routing.
 remove_fillers
 global_route -start_incremental
@@ -76,8 +170,10 @@ repair_design_helper
 
 # Rebuffering reads the incremental global routes, which hold no route for a
 # net that only its detailed wires carry, and it stopped there on slice run 8
-# (RSZ-0074). Setup is repaired by sizing, swapping and cloning instead.
-repair_timing_helper -setup -skip_buffering
+# (RSZ-0074). Cloning and buffer removal rebuild a net's tree from the same
+# routes and stopped there too, at a 25 ps margin. Setup is repaired by
+# sizing, Vt swapping and pin swapping only.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
 step_done repair
 
@@ -211,6 +307,7 @@ set changes [dict create \
   cells_resized $cells_resized \
   cells_removed $cells_removed \
   cells_moved   $cells_moved \
+  memory_clock_lifts $memory_lifts \
   nets_rerouted [dict size $rerouted] \
   route_drc     $route_drc]
 set changes_file [open $::env(OBJECTS_DIR)/eco_changes.figures w]

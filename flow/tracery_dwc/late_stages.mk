@@ -10,7 +10,12 @@
 # then works only below the top's root, on pclk and behind clock gates.
 export TOP_FLOW_DIR
 export TRUNK_BUFFER   = BUFx12f_ASAP7_75t_L
-export TRUNK_SPACING  = 80.0
+# Each BUFx12f of the trunk took 25 to 30 ps at SS and its 80 um of wire 5
+# to 7, so the trunk reached the slice pins 316 to 327 ps after the corner pin
+# in top run 6. Fewer, wider-spaced buffers take less: on placement estimates
+# the pins came at 345 ps with 80 um, 332 with 150 and 319 with 200, and the
+# estimate counts the trunk's wide M6 and M7 wire as the leaves' M5.
+export TRUNK_SPACING  = 200.0
 export TRUNK_TAP_RISE = 3.0
 
 export MEMORY_MASTERS      = fakeram_256x128

@@ -65,6 +65,19 @@ foreach entry $slices {
   incr index
 }
 set channel [expr { $slice_pitch - $slice_width }]
+
+# The channels between slices are open only to the north, and the slices
+# leave no routing layer below M7 across them, whose tracks run north and
+# south. A repeater that repair puts in a channel was reached only around the
+# slices through the band: in top run 7, repair of the scan inputs and of the
+# links' outputs left buffers in the channels with up to 316 um of wire and
+# 0.94 ns of slew. The channels are kept free of cells below the slices' top.
+for { set index 0 } { $index < 3 } { incr index } {
+  set x0 [expr { $last_x - (3 - $index) * $slice_pitch + $slice_width }]
+  set x1 [expr { $x0 + $channel }]
+  odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($core_bottom * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round(($core_bottom + $slice_height) * $dbu) }]
+}
 utl::info FLW 952 "placed 4 slices from x [format %.3f [expr { $last_x - 3 * $slice_pitch }]] to [format %.3f [expr { $last_x + $slice_width }]] um, channels [format %.3f $channel] um"
 if { $channel > 12.0 } {
   utl::error FLW 953 "slice channel of $channel um exceeds 12 um"

@@ -49,8 +49,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 
 # The slice's M7 straps are its supply pins, and the top's M8 lands on them.
+# The halo is left, bottom, right, top. With 0.54 um on the north side the
+# top's M5 straps began 1.06 um above the slices, past the VDD rail of the
+# first row, which then had no via and dropped 3.37% (top run 6); 0.27 um
+# lets the straps reach that rail.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dwc_slice \
-  -halo {0.540 0.540 0.540 0.540}
+  -halo {0.540 0.540 0.540 0.270}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # ------------------------------------------------------------------------------
