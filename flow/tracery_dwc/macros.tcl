@@ -71,13 +71,57 @@ set channel [expr { $slice_pitch - $slice_width }]
 # south. A repeater that repair puts in a channel was reached only around the
 # slices through the band: in top run 7, repair of the scan inputs and of the
 # links' outputs left buffers in the channels with up to 316 um of wire and
-# 0.94 ns of slew. The channels are kept free of cells below the slices' top.
+# 0.94 ns of slew. The rows are therefore cut out of the channels below the
+# slices' top, so no cell stands there. (A placement blockage there failed
+# the legalizer's row check on the channels' end caps.)
+set channel_spans {}
 for { set index 0 } { $index < 3 } { incr index } {
-  set x0 [expr { $last_x - (3 - $index) * $slice_pitch + $slice_width }]
-  set x1 [expr { $x0 + $channel }]
-  odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($core_bottom * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round(($core_bottom + $slice_height) * $dbu) }]
+  set x0 [expr { round(($last_x - (3 - $index) * $slice_pitch + $slice_width) * $dbu) }]
+  lappend channel_spans [list $x0 [expr { $x0 + round($channel * $dbu) }]]
 }
+set slice_top [expr { round(($core_bottom + $slice_height) * $dbu) }]
+set rows_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $slice_top } {
+    continue
+  }
+  set site    [$row getSite]
+  set step    [$row getSpacing]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set y       [$box yMin]
+  set x_start [$box xMin]
+  set x_end   [$box xMax]
+  set pieces  {}
+  set from    $x_start
+  foreach span $channel_spans {
+    lassign $span c0 c1
+    if { $c1 <= $from || $c0 >= $x_end } {
+      continue
+    }
+    lappend pieces [list $from $c0]
+    set from $c1
+  }
+  if { [llength $pieces] == 0 } {
+    continue
+  }
+  lappend pieces [list $from $x_end]
+  odb::dbRow_destroy $row
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece p0 p1
+    # Whole sites only, from the row's own site grid
+    set first [expr { $x_start + int(ceil(double($p0 - $x_start) / $step)) * $step }]
+    set count [expr { int(floor(double($p1 - $first) / $step)) }]
+    if { $count > 0 } {
+      odb::dbRow_create $block "${name}_$piece_index" $site $first $y $orient HORIZONTAL $count $step
+    }
+    incr piece_index
+  }
+  incr rows_cut
+}
+utl::info FLW 955 "rows cut at the slice channels: $rows_cut"
 utl::info FLW 952 "placed 4 slices from x [format %.3f [expr { $last_x - 3 * $slice_pitch }]] to [format %.3f [expr { $last_x + $slice_width }]] um, channels [format %.3f $channel] um"
 if { $channel > 12.0 } {
   utl::error FLW 953 "slice channel of $channel um exceeds 12 um"
