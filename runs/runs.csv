@@ -29,3 +29,8 @@ top_r06b_oom,tracery_dwc,detailed routing (killed: out of memory),0.015,0.000,0.
 top_r06_gated_grid_trunk,tracery_dwc,signoff (routed),0.012,0.000,0.000,0,0,2999.1,n/a,b7f2b65
 slice_eco_r01_kit_update,dwc_slice,kit-update ECO (routed),-0.002,-0.002,0.011,0,0,n/a,n/a,6ab584b
 top_eco_r01_kit_update,tracery_dwc,kit-update ECO (routed; not judged),0.016,0.000,0.005,0,0,n/a,n/a,6ab584b
+slice_r08_signoff_repeat,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,6dd9a81
+slice_eco_r02_margin,dwc_slice,kit-update ECO (routed),-0.002,-0.002,0.011,0,0,n/a,n/a,6dd9a81
+slice_eco_r03_memory_clock,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.009,0,0,4260.5,n/a,bdcbde3
+top_r07_halo_trunk_gates,tracery_dwc,signoff (routed),0.019,0.000,0.005,0,0,2956.0,n/a,bdcbde3
+top_r08a_channel_blockage,tracery_dwc,placement (stopped: DPL-0033 on channel end caps),n/a,n/a,n/a,n/a,n/a,n/a,n/a,bdcbde3
