@@ -189,8 +189,9 @@ figures of those runs. The findings are listed in the following table.
        an ``ICGx2`` on one pin takes about 118 ps and an ``ICGx8DC`` about
        50 ps, against 5.8 ps of setup and 4.2 ps of hold slack in the slice.
      - medium
-     - Every memory gate is an ``ICGx4``, whose arrival lies within about
-       7 ps of the ``BUFx8``'s.
+     - Every memory gate is an ``ICGx8DC``. An ``ICGx4``, which the first
+       estimate put within 7 ps of the ``BUFx8``, was 30 ps later in slice
+       run 8a.
      - ``scripts/memory_clock_check.tcl`` on slice run 8
 
 The following parts of the changes were checked and found sound:

@@ -392,7 +392,9 @@ Gate (LVT)     Arrival against BUFx8
 =============  ======================
 
 The wrapper holds an ``ICGx1``, and the clock tree stage sizes every memory
-gate to ``ICGx4_ASAP7_75t_L`` when it connects the gate to the tree.
+gate to ``ICGx8DC_ASAP7_75t_L`` when it connects the gate to the tree. An
+``ICGx4`` brought the bank clocks 30 ps late in the slice and left the
+read-accumulate path 31.7 ps short at global routing (slice run 8a).
 ``scripts/memory_clock_check.tcl`` runs on each level after its clock tree and
 compares the arrival at every memory clock pin with the registers that launch
 the memory's inputs and capture its read data.
@@ -498,7 +500,11 @@ the encoder logic. The north band holds the queue and the broadcast
 repeaters, the register file at its east end beside the APB pins, and the
 gather under the output pins. The channels carry no signal, because every
 slice pin faces the band. They are 10.9 um wide, inside the 12 um limit, and
-the top's floorplan script stops on a wider one.
+the top's floorplan script stops on a wider one. Their rows are cut below the
+slices' top, so no cell stands in them. M7, the only routing layer over a
+slice, runs north and south, so a cell in a channel is reached only round the
+slices through the band, and repeaters that repair had left there drove up
+to 316 um of wire at 0.94 ns of slew (top run 7).
 
 The RTL is frozen at commit e5b92ac, and the outline is fixed with it at
 430.272 x 215.136 um (92,567 um2), derived above from the slice outline of
@@ -593,7 +599,7 @@ runs. It leaves the corner pin east along the south edge to the channel
 between the reference memories and ``u_slice0`` (x = 92.3 um), runs north
 in that channel to the middle of the band (y = 197.5 um), and east to the
 band's middle above ``u_slice1`` and ``u_slice2`` (x = 271.0 um). A
-``BUFx12f`` stands every 80 um. The middle buffer drives two fork buffers,
+``BUFx12f`` stands every 200 um (every 80 um up to top run 6). The middle buffer drives two fork buffers,
 each halfway between two slice pins, and each fork drives two taps 3 um
 above the slices' ``clk`` pins, so the four taps see equal wire. The trunk
 nets carry a rule of three times the minimum width on M6 and M7 and twice the
@@ -603,10 +609,21 @@ The middle buffer also drives the root of the top's own register tree, which
 the tree builder makes below that root, on ``pclk`` and behind every clock
 gate. The top's registers see their root later than the slices see their
 taps, by the depth of their own tree, so the balance step adds ``BUFx4``
-stages ahead of that root (or ahead of the forks, in the other case) until
-the mean arrival of the top's registers at SS lies within 10 ps of the mean
-tap arrival plus the slice's own insertion, taken from the slice's sign-off
-run (230 ps).
+stages ahead of that root until the mean arrival of the top's registers at
+SS lies within 16 ps of the mean tap arrival plus the slice's own insertion,
+taken from the slice's sign-off run (236 ps). The slices' side is never
+delayed, because a buffer ahead of both forks drives 140 um of wire and added
+87 ps to every slice (top run 6a).
+
+Before that balance, the tree is corrected in two ways. A register farther
+than the cluster diameter (20 um) from its leaf's buffer moves to a leaf whose
+buffer is at least 10 um nearer, because clustering ignores the memories and
+one leaf reached round a memory to 254 ps of clock slew (top run 7). Each
+logic clock gate is then fed from the net on the path from its nearest leaf to
+the root whose arrival, plus the gate's delay to its registers, comes nearest
+the mean of the registers on the leaves. The tree builder does not balance
+gated branches when it is given a list of nets, and the gather's slot
+registers came 120 ps after the earliest registers (top run 6).
 
 In both levels the memories' clock gates are taken off the clock net before
 the tree is built, so that the tree builder does not give them a macro tree
@@ -631,6 +648,25 @@ skew across the hierarchy                      112 ps      100 ps
 The latest registers are the encoder's ``c_data`` registers behind a clock
 gate whose net got no tree, so the skew and the limit of 600 ps fail on that
 net first. The trunk itself is 71 ps over its budget.
+
+The later runs measured the figures in the following table at SS, with
+``scripts/clock_report.tcl``.
+
+=============================================  ==========  ==========  ==========
+Segment                                        Top run 6   Top run 7   Budget
+=============================================  ==========  ==========  ==========
+corner pin to the slices' ``clk`` pins         316-327 ps  297-300 ps  250 ps
+slice pin to its registers (mean)              252 ps      252 ps      300 ps
+latest register after the corner pin           610.4 ps    601.9 ps    570 ps
+skew across the hierarchy                      112.3 ps    110.9 ps    100 ps
+=============================================  ==========  ==========  ==========
+
+With a ``BUFx12f`` every 200 um a slice pin lies six buffers from the corner
+pin (three on the trunk, the middle, a fork and a tap), and the trunk stays
+about 50 ps over its budget. The slice pins' fallback to the south edge was not
+taken, because the partition pins were frozen with the slice before the trunk
+was measured on a routed top, so the frozen design keeps no full 30 ps
+reserve where the trunk is long.
 
 9.2 Stream port registers
 -------------------------
@@ -739,20 +775,20 @@ node voltages and branch currents. The solver reports no node voltage on M8
 or M9, so the spreading from the bumps, the M8 straps and the vias onto the
 slice pins are given together.
 
-=============================================  =====================  =====================
-Segment, VDD                                   Top run 5, 332.9 mW    Top run 6, 170.8 mW
-=============================================  =====================  =====================
-bumps to the slice pin strap, M9, M8 and vias  6.0% (42 mV)           1.4% (9.9 mV)
-last segment of M7 into the drawing point      2.5% (17 mV)           included above
-worst top cell row above the slices            not the worst point    3.37% (23.6 mV)
-worst point                                    8.44%, ``u_slice3``    3.37%, top cell row
-=============================================  =====================  =====================
+=============================================  ===================  ===================  ===================
+Segment, VDD                                   Top run 5, 332.9 mW  Top run 6, 170.8 mW  Top run 7, 170.7 mW
+=============================================  ===================  ===================  ===================
+bumps to the slice pin strap, M9, M8 and vias  6.0% (42 mV)         1.4% (9.9 mV)        1.41% (9.87 mV)
+last segment of M7 into the drawing point      2.5% (17 mV)         included above       included above
+worst top cell row above the slices            not the worst point  3.37% (23.6 mV)      below 1.41%
+worst point                                    8.44%, ``u_slice3``  3.37%, top cell row  1.41%, ``u_slice3``
+=============================================  ===================  ===================  ===================
 
-In top run 6 the worst point is one cell row directly above the slices,
-east of x = 394 um. pdngen stops the top's M5 straps at the slices' 0.54 um
-halo, so that row's VDD rail has no via and is fed along 30 to 40 um of M1
-and M2. The next run gives the slices a halo of 0.27 um on their north side
-in the top grid.
+In top run 6 the worst point was one cell row directly above the slices,
+east of x = 394 um. pdngen stopped the top's M5 straps at the slices' 0.54 um
+halo, so that row's VDD rail had no via and was fed along 30 to 40 um of M1
+and M2. The top grid therefore gives the slices a halo of 0.27 um on their
+north side, and the M5 straps reach that rail (top run 7). VSS drops 1.31%.
 
 11. Timing budgets
 ==================
@@ -911,6 +947,25 @@ first. It extracts the routed design again with the updated rules, repairs
 timing and electrical misses by sizing and buffering with every unchanged
 cell locked, and routes incrementally. The slice's views are then written
 again with the same pins, and the top's ECO reads them.
+
+Repair reads the extracted parasitics, but a net that it touches is
+estimated again from the incremental global routes, which hold no route for
+a net that only its detailed wires carry. Such a net then reads almost no
+wire, so repair sees more slack than the routed result gives (+20.6 ps seen
+against -2.1 ps routed in slice ECO run 2), and a larger margin does not
+help. Setup is therefore repaired by sizing, Vt swapping and pin swapping at
+a 10 ps margin. A register whose captured path is still short of the margin
+after that repair gets its clock through one ``BUFx2`` (about 20 ps at SS),
+ahead of hold repair, when the paths that it launches keep four times the
+margin plus that delay, its hold keeps the hold margin plus that delay, and
+its clock stays no later than the level's latest register. Bank 7's
+read-accumulate path in the slice, the memory's read and a ripple of sixteen
+SLVT ``MAJx2`` stages, has nothing left to size under the updated kit
+(-2.3 ps in slice ECO runs 1 and 2). Feeding that memory's read gate one
+tree level higher instead mended it (slice ECO run 3), but put the read
+clock 60.2 ps ahead of the earliest register that captures its data, over
+the 60 ps that the memory clock check allows, so the ECO delays the capture
+clock and keeps the memory's clock where the frozen design has it.
 
 The ECO meets the targets of the frozen design and leaves no banned
 instance. Each level has a sign-off configuration of its own for the ECO,

@@ -30,11 +30,19 @@ ECO_DONT_USE = $(DONT_USE_PLACE) $(shell cat $(KIT_UPDATE_DONT_USE) 2>/dev/null)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 6
 
+# A register whose captured path still misses gets its clock through one
+# buffer, about 20 ps at SS (eco.tcl).
+ECO_CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_CLOCK_DELAY_PS     ?= 20
+
 ECO_KIT_ARGS = DONT_USE_CELLS="$(ECO_DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
                SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+               ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) ECO_CLOCK_DELAY_PS=$(ECO_CLOCK_DELAY_PS) \
                RCX_RULES=$(KIT_UPDATE_RULES) KIT_UPDATE_SET_RC=$(KIT_UPDATE_SET_RC)
-SLICE_ECO_ARGS = $(ECO_KIT_ARGS)
-TOP_ECO_ARGS   = $(ECO_KIT_ARGS)
+# Repair and extraction time each level with the constraints that sign-off
+# reads, not with the SDC that the flow wrote.
+SLICE_ECO_ARGS = $(ECO_KIT_ARGS) ECO_SDC_FILE=$(SLICE_SDC)
+TOP_ECO_ARGS   = $(ECO_KIT_ARGS) ECO_SDC_FILE=$(TOP_SDC)
 
 ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
 
@@ -42,11 +50,11 @@ ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
 # result, then the check of macros and banned cells. Each extraction has a
 # session of its own, because the router misreads wires that OpenRCX has
 # reordered. Arguments: ORFS command, frozen results, ECO results.
-eco_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
+eco_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_before run \
             && $(1) ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
               RUN_SCRIPT=$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco run \
-            && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb ECO_SDC=$(3)/6_1_fill.sdc \
+            && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb \
               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_after run \
             && $(ECO_CHECK) --start $(2)/6_final.odb --eco $(3)/6_1_fill.odb \
               --banned $(KIT_UPDATE_DONT_USE)
@@ -65,7 +73,7 @@ SLICE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  SLICE_SDC=$(SLICE_SDC) NUM_CORES=$(ECO_THREADS) \
                  LAYER_PARASITICS_FILE=$(ECO_DIR)/slice_rc.tcl $(SLICE_ECO_ARGS)
 
-SLICE_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(FLOW_MK_DIR)/dwc_slice/late_stages.mk \
+SLICE_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(FLOW_MK_DIR)/dwc_slice/late_stages.mk $(SLICE_SDC) \
                    $(SLICE_STAMPS)/final $(KIT_UPDATE_FILES) \
                    $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/slice_rc.tcl $(ECO_DIR)/check_eco.py
 SLICE_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(SLICE_ECO_STAMPS)/eco \
@@ -89,7 +97,7 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE_SDC) \
                       $(TOP_MK_DIR)/tracery_dwc/slice_views.tcl
-TOP_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk \
+TOP_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                  $(TOP_MK_DIR)/tracery_dwc/grt_layers.tcl \
                  $(TOP_STAMPS)/final $(TOP_ECO_STAMPS)/views $(KIT_UPDATE_FILES) \
                  $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py

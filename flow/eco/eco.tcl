@@ -20,7 +20,8 @@ proc step_done { name } {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
-read_sdc $::env(ECO_START_SDC)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -43,19 +44,6 @@ proc net_pins { net } {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [lsort $pins]
-}
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc iterm_pin { iterm } {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 # Fill cells are left out, since they are replaced after routing.
@@ -81,87 +69,6 @@ foreach net [$block getNets] {
 # Repair by sizing and buffering
 # ------------------------------------------------------------------------------
 
-# ------------------------------------------------------------------------------
-# Memory read clocks
-# ------------------------------------------------------------------------------
-
-# A path that a memory launches can miss where sizing has nothing left: in
-# slice ECO run 1 and 2, bank 7's read-accumulate path (rdata_out to sum[63])
-# stayed 2.3 ps short, with its adder chain already SLVT and the gated read
-# clock only 1 ps ahead of the capturing registers. Such a memory's clock
-# gate is fed from one level higher in the tree, so that the memory launches
-# earlier, where the paths into the memory keep twice the margin after the
-# move. The clock stays the same clock through the same gate.
-proc worst_path_slack { args } {
-  set worst 1e30
-  set start ""
-  foreach path [find_timing_paths -path_delay max -group_path_count 1 {*}$args] {
-    set slack [get_property $path slack]
-    if { $slack < $worst } {
-      set worst $slack
-      set start [get_property $path startpoint]
-    }
-  }
-  return [list $worst $start]
-}
-
-set margin $::env(SETUP_SLACK_MARGIN)
-set memory_lifts 0
-foreach inst [$block getInsts] {
-  if { ![string match $::env(MEMORY_MASTERS) [[$inst getMaster] getName]] } {
-    continue
-  }
-  set name [$inst getName]
-  lassign [worst_path_slack -from [get_cells $name]] launch_slack start
-  if { $launch_slack >= $margin || $start == "" } {
-    continue
-  }
-  lassign [worst_path_slack -to [get_pins $name/*]] capture_slack
-  # The clock pin that launches the path, from the memory's timing arcs
-  set pin_name ""
-  foreach edge [get_timing_edges -to $start] {
-    set from [get_property $edge from_pin]
-    if { [lsearch -exact $::env(MEMORY_CLOCK_PINS) [get_property $from lib_pin_name]] >= 0 } {
-      set pin_name [get_property $from lib_pin_name]
-    }
-  }
-  if { $pin_name == "" } {
-    utl::warn FLW 987 "[get_full_name $start]: no memory clock pin launches it, left as it is"
-    continue
-  }
-  set gate [[[$inst findITerm $pin_name] getNet] getITerms]
-  set gate_inst ""
-  foreach iterm $gate {
-    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-      set gate_inst [$iterm getInst]
-    }
-  }
-  if { $gate_inst == "" } {
-    utl::warn FLW 983 "$name/$pin_name: no clock gate drives the pin, left as it is"
-    continue
-  }
-  set clock_iterm [$gate_inst findITerm CLK]
-  set driver [net_driver [$clock_iterm getNet]]
-  if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
-    utl::warn FLW 984 "$name/$pin_name: the gate's clock has no tree buffer above it, left as it is"
-    continue
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  set earlier [expr { [get_property [iterm_pin $clock_iterm] arrival_max_rise]
-                      - [get_property [iterm_pin [net_driver $parent]] arrival_max_rise] }]
-  if { $capture_slack - $earlier < 2 * $margin } {
-    utl::warn FLW 985 [format "%s/%s: moving %.1f ps earlier would leave %.1f ps into the memory, left as it is" \
-                         $name $pin_name $earlier [expr { $capture_slack - $earlier }]]
-    continue
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect $parent
-  incr memory_lifts
-  utl::info FLW 986 [format "%s/%s: gate %s fed from %s, %.1f ps earlier (launch slack %.1f ps, into the memory %.1f ps)" \
-                       $name $pin_name [$gate_inst getName] [$parent getName] $earlier $launch_slack $capture_slack]
-}
-step_done memory_clocks
-
 # Fill is taken out so that new cells find room, and put back after routing.
 remove_fillers
 global_route -start_incremental
@@ -174,6 +81,83 @@ repair_design_helper
 # routes and stopped there too, at a 25 ps margin. Setup is repaired by
 # sizing, Vt swapping and pin swapping only.
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# ------------------------------------------------------------------------------
+# Capture clocks delayed
+# ------------------------------------------------------------------------------
+
+# A path that setup repair leaves short of the margin is one where sizing has
+# nothing left: bank 7's read-accumulate
+# path in the slice (rdata_out to sum[63]) is the memory's read and a ripple
+# of sixteen SLVT MAJx2 stages, and stayed 2.3 ps short in slice ECO runs 1
+# and 2. Feeding the memory's read gate a level higher fixed it but put
+# rclk 60.2 ps ahead of its earliest register, over the memory clock check's
+# 60 ps (slice ECO run 3). The capturing register's clock is delayed by one
+# buffer instead, ahead of hold repair, where the register's own paths keep four times the margin
+# and its hold keeps the hold margin and the buffer's delay, and where it
+# stays no later than the latest register of the level.
+proc worst_slack_of { args } {
+  set worst 1e30
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+set delay_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_BUFFER)]
+set delay_estimate $::env(ECO_CLOCK_DELAY_PS)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set latest_register 0.0
+foreach pin [all_registers -clock_pins] {
+  set latest_register [expr { max($latest_register, [get_property $pin arrival_max_rise]) }]
+}
+
+set delayed_clocks 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
+  set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if { $register == "" } {
+    continue
+  }
+  set name [get_full_name $register]
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+    continue
+  }
+  set clock_pin [get_pins $name/CLK]
+  set launch_slack [worst_slack_of -path_delay max -from $register]
+  set hold_slack   [worst_slack_of -path_delay min -to [get_pins $name/*]]
+  set arrival      [get_property $clock_pin arrival_max_rise]
+  if { $launch_slack < 4 * $setup_margin + $delay_estimate
+       || $hold_slack < $hold_margin + $delay_estimate
+       || $arrival + $delay_estimate > $latest_register } {
+    utl::info FLW 985 [format "%s: clock left as it is (launch %.1f ps, hold %.1f ps, arrival %.1f ps)" \
+                         $name $launch_slack $hold_slack $arrival]
+    continue
+  }
+  set buffer_name "eco_clock_delay_$delayed_clocks"
+  set buffer [odb::dbInst_create $block $delay_master $buffer_name]
+  set output [odb::dbNet_create $block "${buffer_name}_net"]
+  $output setSigType CLOCK
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [$clock_iterm getNet]
+  $clock_iterm disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $clock_iterm connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  incr delayed_clocks
+  utl::info FLW 986 [format "%s: clock delayed through %s (setup %.1f ps, launch %.1f ps, hold %.1f ps)" \
+                       $name $buffer_name [get_property $path slack] $launch_slack $hold_slack]
+}
+
 repair_timing_helper -hold
 step_done repair
 
@@ -307,7 +291,7 @@ set changes [dict create \
   cells_resized $cells_resized \
   cells_removed $cells_removed \
   cells_moved   $cells_moved \
-  memory_clock_lifts $memory_lifts \
+  delayed_clocks $delayed_clocks \
   nets_rerouted [dict size $rerouted] \
   route_drc     $route_drc]
 set changes_file [open $::env(OBJECTS_DIR)/eco_changes.figures w]

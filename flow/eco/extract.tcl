@@ -10,7 +10,8 @@ set label $::env(ECO_LABEL)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-read_sdc $::env(ECO_SDC)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
 # ------------------------------------------------------------------------------

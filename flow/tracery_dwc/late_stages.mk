@@ -52,3 +52,4 @@ export SETUP_SLACK_MARGIN = 10
 
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_restore.tcl
