@@ -20,8 +20,6 @@ proc step_done { name } {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -32,6 +30,11 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before.spef
 }
+
+# The constraints pick the register that the port budgets count from by its
+# clock arrival, so they are read once the wires are known, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
 step_done load
 
 # ------------------------------------------------------------------------------
@@ -65,35 +68,24 @@ foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
 }
 
-# ------------------------------------------------------------------------------
-# Repair by sizing and buffering
-# ------------------------------------------------------------------------------
-
 # Fill is taken out so that new cells find room, and put back after routing.
 remove_fillers
 global_route -start_incremental
-
-repair_design_helper
-
-# Rebuffering reads the incremental global routes, which hold no route for a
-# net that only its detailed wires carry, and it stopped there on slice run 8
-# (RSZ-0074). Cloning and buffer removal rebuild a net's tree from the same
-# routes and stopped there too, at a 25 ps margin. Setup is repaired by
-# sizing, Vt swapping and pin swapping only.
-repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # ------------------------------------------------------------------------------
 # Capture clocks delayed
 # ------------------------------------------------------------------------------
 
-# A path that setup repair leaves short of the margin is one where sizing has
-# nothing left: bank 7's read-accumulate
+# A path can miss where sizing has nothing left: bank 7's read-accumulate
 # path in the slice (rdata_out to sum[63]) is the memory's read and a ripple
 # of sixteen SLVT MAJx2 stages, and stayed 2.3 ps short in slice ECO runs 1
 # and 2. Feeding the memory's read gate a level higher fixed it but put
 # rclk 60.2 ps ahead of its earliest register, over the memory clock check's
 # 60 ps (slice ECO run 3). The capturing register's clock is delayed by one
-# buffer instead, ahead of hold repair, where the register's own paths keep four times the margin
+# buffer instead. This is judged on the extracted parasitics before repair,
+# since repair re-estimates the nets it touches and read +10.4 ps on that
+# path where the routed result gave -2.3 ps (slice ECO run 4). The buffer is
+# added where the register's own paths keep four times the margin
 # and its hold keeps the hold margin and the buffer's delay, and where it
 # stays no later than the latest register of the level.
 proc worst_slack_of { args } {
@@ -113,15 +105,36 @@ foreach pin [all_registers -clock_pins] {
   set latest_register [expr { max($latest_register, [get_property $pin arrival_max_rise]) }]
 }
 
+# Registers that the port budgets count from, and registers with a path to or
+# from a port, keep their clock, so that the port budgets and the port
+# registers' spread stay as frozen.
+array set reference_registers {}
+foreach chosen [array names ::clock_arrival::chosen] {
+  set reference_registers([file dirname [lindex [split $chosen ,] 1]]) 1
+}
+
 set delayed_clocks 0
+# A later search frees the paths found, so the endpoints are taken first.
+set short_endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
-  set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+  lappend short_endpoints [list [get_property $path endpoint] [get_property $path slack]]
+}
+
+foreach endpoint $short_endpoints {
+  lassign $endpoint endpoint_pin setup_slack
+  set register [get_cells -quiet -of_objects $endpoint_pin]
   if { $register == "" } {
     continue
   }
   set name [get_full_name $register]
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst $register]
   if { $inst == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [info exists reference_registers($name)]
+       || [llength [find_timing_paths -from [all_inputs] -to $register -group_path_count 1]]
+       || [llength [find_timing_paths -from $register -to [all_outputs] -group_path_count 1]] } {
+    utl::info FLW 987 "$name: clock left as it is (port register or port budget reference)"
     continue
   }
   set clock_iterm [$inst findITerm CLK]
@@ -155,8 +168,29 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
   [$buffer findITerm VSS] connect [$block findNet VSS]
   incr delayed_clocks
   utl::info FLW 986 [format "%s: clock delayed through %s (setup %.1f ps, launch %.1f ps, hold %.1f ps)" \
-                       $name $buffer_name [get_property $path slack] $launch_slack $hold_slack]
+                       $name $buffer_name $setup_slack $launch_slack $hold_slack]
 }
+step_done capture_clocks
+
+# ------------------------------------------------------------------------------
+# Repair by sizing and buffering
+# ------------------------------------------------------------------------------
+
+# Function mode holds the test inputs, so repair would not see their nets,
+# whose wires the kit update loads as much as any (top ECO run 1 left them
+# over the slew limit). Their case analysis is lifted for the electrical
+# repair only.
+set held_inputs [get_ports -quiet {test_mode scan_en scan_in*}]
+unset_case_analysis $held_inputs
+repair_design_helper
+set_case_analysis 0 $held_inputs
+
+# Rebuffering reads the incremental global routes, which hold no route for a
+# net that only its detailed wires carry, and it stopped there on slice run 8
+# (RSZ-0074). Cloning and buffer removal rebuild a net's tree from the same
+# routes and stopped there too, at a 25 ps margin. Setup is repaired by
+# sizing, Vt swapping and pin swapping only.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 repair_timing_helper -hold
 step_done repair

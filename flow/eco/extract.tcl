@@ -10,8 +10,6 @@ set label $::env(ECO_LABEL)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
 # ------------------------------------------------------------------------------
@@ -32,6 +30,11 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Read once the wires are known, as sign-off does, because the constraints
+# pick the register that the port budgets count from by its clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Figures
