@@ -203,3 +203,53 @@ The following parts of the changes were checked and found sound:
   that the kit update is estimated to add
 * the kit update's list of banned cells, which matches no instance of the
   design
+
+2. Closure and ECO changes
+==========================
+
+The changes that closure and the kit-update ECO called for were reviewed in
+the same way against the requirements and the specification: rows cut out of
+the top's slice channels, the clock corrections after the top's tree, the port
+buffers of the top's scan inputs with the case analysis lifted for the repair
+after global routing, and the ECO's delayed capture clocks. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - Function mode holds ``scan_in``, ``scan_en`` and ``test_mode``, so the
+       ECO's electrical repair skips their nets, whose wires the kit update
+       loads like any other. Top ECO run 1 left the scan inputs to the
+       slices over the slew limit.
+     - high
+     - The ECO lifts their case analysis for its electrical repair and puts
+       it back afterwards.
+     - ``electrical`` of the top's ECO sign-off
+   * - DR-19
+     - The constraints choose the register that the port budgets count from
+       by its clock arrival when they are read. The ECO read them before any
+       parasitics, so it could count from another register than sign-off,
+       which reads them after extraction, and a few picoseconds of offset
+       would hide a hold miss at FF.
+     - medium
+     - The ECO and its extraction read the constraints after the parasitics.
+     - ``slack`` of both ECO sign-off runs
+   * - DR-20
+     - A delayed capture clock on an output stream register 35 ps from its
+       group's mean moves it to 55 ps, over the 50 ps of section 9.2, and
+       on the reference register it moves every port budget.
+     - medium
+     - Registers with a timed path to or from a port, and the reference
+       register, keep their clock.
+     - ``scripts/clock_report.tcl`` on the ECO top
+
+The rows cut out of the channels, the port buffers on the scan inputs, the
+case analysis put back after global routing, and the clock corrections after
+the tree were checked and found sound.

@@ -954,18 +954,26 @@ a net that only its detailed wires carry. Such a net then reads almost no
 wire, so repair sees more slack than the routed result gives (+20.6 ps seen
 against -2.1 ps routed in slice ECO run 2), and a larger margin does not
 help. Setup is therefore repaired by sizing, Vt swapping and pin swapping at
-a 10 ps margin. A register whose captured path is still short of the margin
-after that repair gets its clock through one ``BUFx2`` (about 20 ps at SS),
-ahead of hold repair, when the paths that it launches keep four times the
-margin plus that delay, its hold keeps the hold margin plus that delay, and
-its clock stays no later than the level's latest register. Bank 7's
-read-accumulate path in the slice, the memory's read and a ripple of sixteen
-SLVT ``MAJx2`` stages, has nothing left to size under the updated kit
-(-2.3 ps in slice ECO runs 1 and 2). Feeding that memory's read gate one
-tree level higher instead mended it (slice ECO run 3), but put the read
-clock 60.2 ps ahead of the earliest register that captures its data, over
-the 60 ps that the memory clock check allows, so the ECO delays the capture
-clock and keeps the memory's clock where the frozen design has it.
+a 10 ps margin. Before that repair, on the extracted parasitics, a register
+whose captured path is short of the margin gets its clock through one
+``BUFx2`` (about 20 ps at SS) when the paths that it launches keep four times
+the margin plus that delay, its hold keeps the hold margin plus that delay,
+and its clock stays no later than the level's latest register. Registers
+with a timed path to or from a port, and the register that the port budgets
+count from, keep their clock. Bank 7's read-accumulate path in the slice,
+the memory's read and a ripple of sixteen SLVT ``MAJx2`` stages, has nothing
+left to size under the updated kit (-2.3 ps in slice ECO runs 1 and 2).
+Feeding that memory's read gate one tree level higher mended it (slice ECO
+run 3), but put the read clock 60.2 ps ahead of the earliest register that
+captures its data, over the 60 ps that the memory clock check allows, so the
+ECO delays the capture clock and keeps the memory's clock where the frozen
+design has it.
+
+The ECO reads the project's constraints after the parasitics, as sign-off
+does, because the port budgets count from the register nearest the mean
+clock arrival. Function mode holds the test inputs by case analysis, so
+their case analysis is lifted for the electrical repair, whose slew and load
+limits apply to those nets too.
 
 The ECO meets the targets of the frozen design and leaves no banned
 instance. Each level has a sign-off configuration of its own for the ECO,

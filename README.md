@@ -19,23 +19,28 @@ the top's drop map in `doc/img/top_ir_drop.png`.
 
 ## Status
 
-The design is **not signed off** at either level, frozen or ECO.
+The design is **not signed off** as a whole: the top has not passed the
+sign-off command, frozen or ECO.
 
-- **Slice, frozen (slice run 8).** Every check of the sign-off command passed
-  on the gated slice, with setup +1.0 ps at SS. The run's verdict was FAIL on
-  two items of bookkeeping only, an empty pending row and the power recorded
-  from run 7, both since cleared; a clean run has not been repeated since.
-- **Top, frozen (top run 6).** Hold, crossings and DRC now pass. IR drop
-  (3.37% on VDD in one cell row above the slices), the clock's insertion
-  (610 ps) and skew (112 ps) at SS, seven clock pins over 60 ps of slew, and
-  the unbuffered scan inputs to the slices stay open in `signoff/pending`,
-  each with its cause and the fix of the next run.
-- **Kit-update ECO.** The update is written by `make kit-update`, and the
-  ECO stages (`make slice-eco-final`, `make top-eco-final`) repair the frozen
-  routed databases. The slice's first ECO left setup 2.3 ps short at SS
-  (slice ECO run 1). The top's ECO repaired setup and hold on its own
-  extraction (top ECO run 1) but has not been judged by the command. Release 1.0 is
-  not made: it waits for both levels to sign off, frozen and ECO.
+- **Slice, frozen (slice run 9).** SIGNOFF PASS, with setup +1.0 ps at SS
+  and hold +7.2 ps at FF. Run 9 rebuilt the slice from the committed files on
+  an empty build folder and repeated every figure of slice run 8.
+- **Slice, kit-update ECO (slice ECO run 4).** The ECO delays the clocks of
+  four capturing registers by one buffer each and resizes eight cells. Its
+  own extraction gives setup +2.8 ps at SS (frozen database under the
+  updated kit -2.3 ps) and hold +8.9 ps at FF, with 0 route DRC and every
+  memory clock pin within its window. The sign-off command gave SIGNOFF PASS
+  on the ECO slice, with setup +2.75 ps at SS and hold +8.8 ps at FF.
+- **Top, frozen (top run 8).** Routed from an empty build folder on the
+  slice of run 9, with the rows cut out of the slice channels, registers
+  moved to nearer clock leaves and the scan input nets repaired after global
+  routing. Its sign-off run had not ended when this status was written;
+  `signoff/pending` keeps the misses of top run 7 until it does.
+- **Top, kit-update ECO.** Not run on the databases of this build. Top ECO
+  run 1 repaired setup and hold on its own extraction, on the top of run 6,
+  and was never judged by the command.
+- **Release 1.0** is not made: it waits for both levels to sign off, frozen
+  and ECO, from one clean `make signoff`.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -46,19 +51,19 @@ run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,551 with `REQUANT_COUNT` 1 | slice sign-off run 8 |
+| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,551 with `REQUANT_COUNT` 1 | slice sign-off runs 8 and 9 |
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
 | Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 22 of 22 at each level | slice run 8, top run 6 |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` on a9f86d7 |
 | Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | `signoff run --only mutants` on a9f86d7 |
-| Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off run 8 |
-| Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off run 8 |
+| Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 and 9 |
+| Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off runs 8 and 9 |
 | Slice memory clock pins | within 60 ps of their registers, no negative slack | 14 to 40 ps before the earliest register; read-out setup +1.0 ps | `make memory-clock-check`, slice run 8 |
-| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off run 8 |
-| Slice IR drop | 0.4% per rail | 0.134% VDD, 0.138% VSS | slice sign-off run 8 |
-| Slice power | recorded | 39.0 mW | slice sign-off run 8 |
+| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off runs 8 and 9 |
+| Slice IR drop | 0.4% per rail | 0.134% VDD, 0.138% VSS | slice sign-off runs 8 and 9 |
+| Slice power | recorded | 39.0 mW | slice sign-off runs 8 and 9 |
 | Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice run 8 |
 | Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice run 8 |
 | Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, runs 8 and 6 |
@@ -77,28 +82,37 @@ run that measured it.
 | Top power | recorded | 170.8 mW | top sign-off run 6 |
 | Top SLVT share | at most 25%, no SLVT state cell | 13.8%, none | `scripts/check_slvt.py`, top run 6 |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
-| Slice ECO, setup at SS | no negative slack | -2.3 ps before and after the repair (open); frozen +1.0 ps | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
-| Slice ECO, hold, DRC, LVS, IR, frozen | as frozen | hold +10.5 ps at FF, +11.9 ps at SS; DRC 0, LVS pass; IR 0.134/0.138%; 39.1 mW; frozen outline, pins, order, ports and logic unchanged | slice ECO run 1, `signoff run signoff/dwc_slice_eco.toml` |
-| Slice ECO, changes | sizing and buffering only, no banned cell | 11 cells resized, 0 added, 52 nets rerouted, 0 route DRC; no banned cell, memories in place | slice ECO run 1 |
+| Slice ECO, setup at SS | no negative slack | +2.75 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +8.8 ps at FF; SIGNOFF PASS | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
+| Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
+| Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted, 0 route DRC | slice ECO run 4 |
+| Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.0 ps before its earliest register at SS; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO run 4 |
 | Top ECO | no negative slack under the updated kit | ECO's own extraction: setup -13.2 to +16.2 ps at SS, hold -2.1 to +4.6 ps at FF, 19 cells added, 16 resized, 0 route DRC, no banned cell; not judged by the sign-off command | top ECO run 1 |
 
 The mutant survivors are untested at the ports, and each is argued
-equivalent there. An inverted bit of one bank's registered word address
-(`word_a[3]`) moves every access of that bank to the same other word, and the
-CLEAR after every core reset writes all 128 words, so the bank only holds its
-words in another order. Inverting `test_mode` at the slice link's reset
-multiplexer moves the slice's reset by one `clk` edge against the link, and
-commands and configuration reach the slice only through link registers that
-the same reset clears. The multiplexer serves scan capture, which only the
-netlist's chains exercise. An inverted clock at the gate of channel buffer
-entry 1 loads the entry half a cycle early, which a requantizer could see only
-by reading that entry at the edge that overwrites it, and the queue never
-lets that happen. In the slice, a bank's read enable stuck at 1 only adds
-reads whose data feeds no sum, so only the memory's clock power changes. A
-copy of the RTL with each survivor applied to every instance gave the same
-hash of every output port at every edge in all 11 bench runs. That hash is
-not part of the bench, which by rule sees only the ports, so no bench run
-kills these survivors and they stay listed here.
+equivalent there under the protocol of the interface specification. An
+inverted bit of one bank's registered word address (`word_a[3]`) is carried
+through the later stages, so every read, write and forwarding compare of that
+bank uses the same other word. The bank then holds its words in another order,
+and the CLEAR after every core reset writes all 128 words while no command
+reaches the slice. Inverting `test_mode` at the slice link's reset multiplexer
+moves the slice's reset one `clk` edge away from the link's. Commands and
+configuration reach the slice only through link registers that the same reset
+clears, and a result that the slice still holds at the first reset edge is
+dropped by the link at the second, so only a core reset of one edge tells the
+two apart. The specification requires 40 cycles in both modes. With
+`test_mode` at 1, a one-edge reset during a readout gave a wrong beat on the
+mutant, while a two-edge or 40-cycle reset at each of 8 phases of the readout
+did not. An inverted clock at the gate of channel buffer entry 1 loads the
+entry at the falling edge, from registers that hold still over the whole
+cycle. A requantizer could see that only by reading the entry at the edge
+that overwrites it, which needs all four entries in use, and the queue's READ
+pacing keeps at most 4 channels (one entry) waiting in every bench run. In the
+slice, a bank's read enable stuck at 1 only adds reads whose data feeds no
+sum, so only the memory's clock power changes. A copy of the RTL with each
+survivor applied to every instance gave the same hash of every output port at
+every edge in all 11 bench runs. That hash is not part of the bench, which by
+rule sees only the ports, so no bench run kills these survivors and they stay
+listed here.
 
 Figures that rest on the memories' typical-only Liberty models carry a 10%
 derate and are estimates. Open items are listed in `signoff/pending`.
