@@ -332,20 +332,14 @@ The scan structure is given in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Top IR drop                 1.41% on VDD and 1.31% on VSS (top run 7), within
-                            2.1%, after the slices' north halo in the grid
-Clock insertion and skew    601.9 ps and 110.9 ps at SS against 600 (570
-                            before the ECO) and 100 (top run 7)
-Top clock slew              254.3 ps at TT on a leaf round a memory against 60
-                            (top run 7)
-Stream port registers       output group 54.7 ps from its mean at SS against
-                            50 (top run 7)
-Top signal slew             48 pins over at SS, repeaters in the slice
-                            channels and the scan input buffers (top run 7)
-Top, frozen                 top run 8 carries the fixes of the three items
-                            above and is not yet judged
-Slice ECO setup             +2.8 ps at SS on the ECO's extraction (slice ECO
-                            run 4)
+Top signal slew             18 pins over 0.32 ns at SS, the worst 0.53 ns on
+                            two link registers' configuration address inputs,
+                            and eight scan input buffers (top run 8)
+Flat hold at FF             -3.7 ps (func) and -5.0 ps (shift) from
+                            ``in_data[17]`` to its register, +2.4 ps in the
+                            top's own sign-off (top run 8)
+Insertion reserve           573.8 ps at SS, within 600 ps and 3.8 ps over
+                            the 570 ps kept for the kit update (top run 8)
 Top ECO                     not run on the top of run 8
 ==========================  ==================================================
 

@@ -36,3 +36,4 @@ top_r07_halo_trunk_gates,tracery_dwc,signoff (routed),0.019,0.000,0.005,0,0,2956
 top_r08a_channel_blockage,tracery_dwc,placement (stopped: DPL-0033 on channel end caps),n/a,n/a,n/a,n/a,n/a,n/a,n/a,bdcbde3
 slice_r09_rebuild,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,853cb85
 slice_eco_r04_capture_clocks,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.009,0,0,4260.8,n/a,6e29271
+top_r08_channels_leaves,tracery_dwc,signoff (routed; electrical open),0.002,0.000,0.002,0,0,2978.5,n/a,853cb85

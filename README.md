@@ -9,13 +9,15 @@ accumulators, and reads each frame out through INT8 requantizers on a second
 top `tracery_dwc` with four hardened copies of the partition `dwc_slice`
 (`u_slice0` to `u_slice3`), 39 memories in all.
 
-![Routed top: M8 and M9 grid over the four slices along the south edge, the reference memories in the west column and the band along the north edge](doc/img/top_routed.png)
+![Routed top: the four slices along the south edge with empty channels between them, the reference memories in the west column and the band along the north edge](doc/img/top_routed.png)
 
-The picture is the routed top of top run 6, drawn by the flow's final report
-and reduced: the M8 and M9 supply grid covers the die, the four slices stand
-along the south edge, and the band with the queue, links and gather runs
-along the north edge. The routed slice is in `doc/img/slice_routed.png` and
-the top's drop map in `doc/img/top_ir_drop.png`.
+The picture is the routed top of top run 8, the routing view that the
+flow's final report draws, reduced to 900 pixels with ImageMagick's
+`convert`. The four slices stand along the south edge with no cell rows in
+the channels between them, the reference memories in the west column, and
+the band with the queue, links and gather along the north edge. The routed
+slice is in `doc/img/slice_routed.png` and the drop map of top run 6 in
+`doc/img/top_ir_drop.png`.
 
 ## Status
 
@@ -32,10 +34,17 @@ sign-off command, frozen or ECO.
   memory clock pin within its window. The sign-off command gave SIGNOFF PASS
   on the ECO slice, with setup +2.75 ps at SS and hold +8.8 ps at FF.
 - **Top, frozen (top run 8).** Routed from an empty build folder on the
-  slice of run 9, with the rows cut out of the slice channels, registers
+  slice of run 9, with the rows cut out of the slice channels, far registers
   moved to nearer clock leaves and the scan input nets repaired after global
-  routing. Its sign-off run had not ended when this status was written;
-  `signoff/pending` keeps the misses of top run 7 until it does.
+  routing. Clock insertion (573.8 ps at SS), skew (89.1 ps at SS, 74.5 ps at
+  FF), clock slew, port skew, the stream port targets, slack, IR drop, LVS
+  and routing pass. The sign-off command fails it on signal slew: 18 pins over
+  0.32 ns at SS, the worst 0.53 ns on two link registers' configuration
+  address inputs and 0.32 to 0.39 ns on eight scan input buffers. Flat
+  timing of the hierarchy misses hold at FF by 3.7 ps on an input stream
+  port (`in_data[17]`), which the top's own run passes at +2.4 ps; shift FF misses by 5.0 ps. DRC,
+  LVS and the level check pass, with setup +2.1 ps at SS and hold +2.4 ps at
+  FF.
 - **Top, kit-update ECO.** Not run on the databases of this build. Top ECO
   run 1 repaired setup and hold on its own extraction, on the top of run 6,
   and was never judged by the command.
@@ -69,18 +78,19 @@ run that measured it.
 | Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, runs 8 and 6 |
 | Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top run 6 |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
-| Channels between slices | at most 12 um | 10.908 um | `make signoff-floorplan`, top run 6 |
-| Top setup and hold, routed | no negative slack | setup +11.8 ps at SS; hold +21.4 ps at SS, +0.2 ps at FF | top sign-off run 6 |
-| Flat timing of the hierarchy | no negative slack | setup +1.0 ps at SS; hold +0.2 ps at FF; shift hold -0.8 ps at FF (open) | `scripts/flat_sta.tcl`, top run 6 |
-| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 610.4 ps at SS (open), 387.5 ps at FF | `scripts/clock_report.tcl`, top run 6 |
-| Skew across the hierarchy | at most 100 ps | 112.3 ps at SS (open), 69.7 ps at FF | `scripts/clock_report.tcl`, top run 6 |
-| Slice's own insertion | at most 300 ps | 252 ps at SS | `scripts/clock_report.tcl`, top run 6 |
-| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 540.9 and 522.5 ps, FF 345.3 and 330.4 ps; output group 53.8 ps from its mean at SS (open) | `scripts/clock_report.tcl`, top run 6 |
-| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 77.5 ps on 7 pins, 52.2 ps on one register (open) | top sign-off run 6 |
-| Top DRC, LVS, routing | clean | 0, pass, 0 router markers | top sign-off run 6 |
-| Top IR drop | 2.1% per rail | 3.37% VDD (open), 1.32% VSS | top sign-off run 6 |
-| Top power | recorded | 170.8 mW | top sign-off run 6 |
-| Top SLVT share | at most 25%, no SLVT state cell | 13.8%, none | `scripts/check_slvt.py`, top run 6 |
+| Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top run 8 |
+| Top setup and hold, routed | no negative slack | setup +2.1 ps at SS; hold +23.7 ps at SS, +2.4 ps at FF | top sign-off run 8 |
+| Flat timing of the hierarchy | no negative slack | setup +244.0 ps at FF, func and shift pass at SS; hold -3.7 ps at func FF and -5.0 ps at shift FF on `in_data[17]` (open) | `scripts/flat_sta.tcl`, top run 8 |
+| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 573.8 ps at SS (3.8 ps over the 570 reserve), 385.5 ps at FF | `scripts/clock_report.tcl`, top run 8 |
+| Skew across the hierarchy | at most 100 ps | 89.1 ps at SS, 74.5 ps at FF | `scripts/clock_report.tcl`, top run 8 |
+| Slice's own insertion | at most 300 ps | 252.1 to 252.8 ps at SS; slice pins 293.8 to 303.5 ps | `scripts/clock_report.tcl`, top run 8 |
+| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 527.5 and 517.1 ps, FF 348.3 and 341.2 ps; farthest 35.9 ps from its group's mean at SS | `scripts/clock_report.tcl`, top run 8 |
+| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | pass | top sign-off run 8 |
+| Top signal slew | at most 0.32 ns at SS | 18 pins over, worst 0.53 ns (open; 48 in run 7) | top sign-off run 8 |
+| Top DRC, LVS, routing | clean | pass, pass, 0 router markers | top sign-off run 8 |
+| Top IR drop | 2.1% per rail | 1.41% VDD, 1.31% VSS | top sign-off runs 7 and 8 |
+| Top power | recorded | 170.7 mW | top sign-off run 8 |
+| Top SLVT share | at most 25%, no SLVT state cell | 14.1%, none | `scripts/check_slvt.py`, top run 8 |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
 | Slice ECO, setup at SS | no negative slack | +2.75 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +8.8 ps at FF; SIGNOFF PASS | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
