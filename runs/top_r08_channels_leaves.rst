@@ -95,8 +95,8 @@ fails on the 18 pins above and stays open.
 
 ``make signoff-scripts`` on this run passed the SLVT share (14.1%), the
 floorplan targets, the clock report and the slice's memory clock check, and
-the top's memory clock check and the scan shift of the slice's 16 chains, and
+the top's memory clock check, the scan shift of all chains (16 in the slice,
+88 with 17,242 flops at the top) and the four-state reset check, and
 failed flat timing on hold at FF (-3.7 ps func, -5.0 ps shift) from
 ``in_data[17]`` to ``u_encoder/a_data[17]``, a path that the top's own run
-passes at +2.4 ps. The scan shift of the top's chains and the four-state
-reset check had not ended when this record was written.
+passes at +2.4 ps.

@@ -75,8 +75,8 @@ run that measured it.
 | Slice power | recorded | 39.0 mW | slice sign-off runs 8 and 9 |
 | Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice run 8 |
 | Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice run 8 |
-| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, runs 8 and 6 |
-| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top run 6 |
+| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, slice run 9 and top run 8 |
+| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top run 8 |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
 | Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top run 8 |
 | Top setup and hold, routed | no negative slack | setup +2.1 ps at SS; hold +23.7 ps at SS, +2.4 ps at FF | top sign-off run 8 |
