@@ -35,8 +35,11 @@ ECO_HOLD_MARGIN  ?= 6
 ECO_CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_CLOCK_DELAY_PS     ?= 20
 
+# A load farther from its tie cell than this gets a tie of its own (eco.tcl).
+ECO_TIE_REACH_UM ?= 20
+
 ECO_KIT_ARGS = DONT_USE_CELLS="$(ECO_DONT_USE)" HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-               SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+               SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_TIE_REACH_UM=$(ECO_TIE_REACH_UM) \
                ECO_CLOCK_DELAY_BUFFER=$(ECO_CLOCK_DELAY_BUFFER) ECO_CLOCK_DELAY_PS=$(ECO_CLOCK_DELAY_PS) \
                RCX_RULES=$(KIT_UPDATE_RULES) KIT_UPDATE_SET_RC=$(KIT_UPDATE_SET_RC)
 # Repair and extraction time each level with the constraints that sign-off
@@ -49,7 +52,8 @@ ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
 # Extraction of the frozen database, repair and routing, extraction of the
 # result, then the check of macros and banned cells. Each extraction has a
 # session of its own, because the router misreads wires that OpenRCX has
-# reordered. Arguments: ORFS command, frozen results, ECO results.
+# reordered. Arguments: ORFS command, frozen results, ECO results, list of
+# banned cells.
 eco_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_before run \
             && $(1) ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
@@ -57,7 +61,45 @@ eco_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
             && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb \
               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_after run \
             && $(ECO_CHECK) --start $(2)/6_final.odb --eco $(3)/6_1_fill.odb \
-              --banned $(KIT_UPDATE_DONT_USE)
+              --banned $(4)
+
+# ------------------------------------------------------------------------------
+# Post-route repair of the top, with the installed kit
+# ------------------------------------------------------------------------------
+
+# Top run 8 left 18 pins over the slew limit that only the routed wires show
+# (a tie cell shared by four links, and the scan inputs' port buffers, whose
+# case analysis hides them from the flow's repair after global routing), and
+# hold at the stream inputs +2.4 ps at FF, which flat timing of the hierarchy
+# reads 6 ps lower, since its mean clock arrival counts the slices'
+# registers. The routed top is repaired as the kit-update ECO repairs a level,
+# on its own extracted parasitics and with the kit as installed, and no clock
+# is delayed. The hold margin covers the flat reading and 6 ps besides.
+TOP_REPAIR_HOLD_MARGIN ?= 12
+
+TOP_REPAIR_OUT     := $(ECO_ROOT)/build/tracery_dwc_repair
+TOP_REPAIR_RESULTS  = $(TOP_REPAIR_OUT)/results/asap7/tracery_dwc/base
+TOP_REPAIR_STAMPS   = $(TOP_REPAIR_OUT)/stamps
+TOP_REPAIR_LOGS     = $(TOP_REPAIR_OUT)/stage_logs
+TOP_REPAIR_BANNED   = $(TOP_REPAIR_OUT)/dont_use.txt
+
+TOP_REPAIR_ARGS = DONT_USE_CELLS="$(DONT_USE_PLACE)" HOLD_SLACK_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) \
+                  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_TIE_REACH_UM=$(ECO_TIE_REACH_UM) \
+                  ECO_CLOCK_DELAY_BUFFER= ECO_CLOCK_DELAY_PS=0 ECO_SDC_FILE=$(TOP_SDC)
+TOP_REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_OUT) \
+                  TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                  $(TOP_REPAIR_ARGS)
+
+TOP_REPAIR_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
+                    $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl \
+                    $(TOP_STAMPS)/final $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/check_eco.py
+TOP_REPAIR_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_REPAIR_STAMPS)/repair \
+                          $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl $(SLICE_STAMPS)/final
+
+# The top as signed off and handed over: the repaired database.
+TOP_SIGNED_RESULTS = $(TOP_REPAIR_RESULTS)
+TOP_SIGNED_STAMP   = $(TOP_REPAIR_STAMPS)/final
 
 # ------------------------------------------------------------------------------
 # Slice locations
@@ -99,7 +141,7 @@ TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE
                       $(TOP_MK_DIR)/tracery_dwc/slice_views.tcl
 TOP_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                  $(TOP_MK_DIR)/tracery_dwc/grt_layers.tcl \
-                 $(TOP_STAMPS)/final $(TOP_ECO_STAMPS)/views $(KIT_UPDATE_FILES) \
+                 $(TOP_SIGNED_STAMP) $(TOP_ECO_STAMPS)/views $(KIT_UPDATE_FILES) \
                  $(ECO_DIR)/eco.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py
 TOP_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_ECO_STAMPS)/eco \
                        $(SLICE_ECO_STAMPS)/final $(KIT_UPDATE_FILES) $(ECO_DIR)/top_rc.tcl
@@ -115,7 +157,7 @@ slice-eco: slice-final kit-update
 	$(FLOW_COMMON)/run_stage.sh $(SLICE_ECO_STAMPS)/eco $(SLICE_ECO_LOGS)/eco.log \
 	  "$(SLICE_ECO_INPUTS)" '$(SLICE_ECO_ARGS)' \
 	  "$(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/eco_summary.json" \
-	  bash -c '$(call eco_stage,$(SLICE_ECO_ORFS),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS))'
+	  bash -c '$(call eco_stage,$(SLICE_ECO_ORFS),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS),$(KIT_UPDATE_DONT_USE))'
 
 # The flow's report and GDS steps, with the updated rules
 slice-eco-final: slice-eco
@@ -141,13 +183,30 @@ slice-eco-views: slice-eco-final
 # Top stages
 # ------------------------------------------------------------------------------
 
-.PHONY: top-eco top-eco-final
+.PHONY: top-repair top-repair-final top-eco top-eco-final
 
-top-eco: top-final slice-eco-views kit-update
+# Repair of the routed top, written as its fill stage. Its banned cells are
+# the flow's own.
+top-repair: top-final
+	mkdir -p $(TOP_REPAIR_OUT) && printf '%s\n' $(foreach cell,$(DONT_USE_PLACE),'$(cell)') > $(TOP_REPAIR_BANNED)
+	$(FLOW_COMMON)/run_stage.sh $(TOP_REPAIR_STAMPS)/repair $(TOP_REPAIR_LOGS)/repair.log \
+	  "$(TOP_REPAIR_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_REPAIR_RESULTS)/6_1_fill.odb $(TOP_REPAIR_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/eco_summary.json" \
+	  bash -c '$(call eco_stage,$(TOP_REPAIR_ORFS),$(TOP_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_BANNED))'
+
+# The flow's report and GDS steps, merged with the slice's GDS
+top-repair-final: top-repair
+	$(FLOW_COMMON)/run_stage.sh $(TOP_REPAIR_STAMPS)/final $(TOP_REPAIR_LOGS)/final.log \
+	  "$(TOP_REPAIR_FINAL_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_REPAIR_RESULTS)/6_final.odb $(TOP_REPAIR_RESULTS)/6_final.v $(TOP_REPAIR_RESULTS)/6_final.spef $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_final.gds" \
+	  bash -c '$(TOP_REPAIR_ORFS) ADDITIONAL_GDS=$(TOP_SLICE_GDS) do-6_report do-gds \
+	           && cp $(TOP_REPAIR_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_final.sdc'
+
+top-eco: top-repair-final slice-eco-views kit-update
 	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/eco $(TOP_ECO_LOGS)/eco.log \
 	  "$(TOP_ECO_INPUTS)" '$(TOP_ECO_ARGS)' \
 	  "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_summary.json" \
-	  bash -c '$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS))'
+	  bash -c '$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_SIGNED_RESULTS),$(TOP_ECO_RESULTS),$(KIT_UPDATE_DONT_USE))'
 
 top-eco-final: top-eco
 	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_STAMPS)/final $(TOP_ECO_LOGS)/final.log \

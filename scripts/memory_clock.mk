@@ -14,7 +14,12 @@ LEVEL ?= dwc_slice
 
 # MEMORY_CLOCK_SUFFIX=_eco checks the kit-update ECO builds instead.
 MEMORY_CLOCK_SUFFIX  ?=
-MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(LEVEL)$(MEMORY_CLOCK_SUFFIX)/results/asap7/$(LEVEL)/base
+# The frozen top is its repaired database (flow/eco.mk).
+MEMORY_CLOCK_BUILD := $(LEVEL)$(MEMORY_CLOCK_SUFFIX)
+ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc)
+MEMORY_CLOCK_BUILD := tracery_dwc_repair
+endif
+MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(MEMORY_CLOCK_BUILD)/results/asap7/$(LEVEL)/base
 MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock$(MEMORY_CLOCK_SUFFIX)/$(LEVEL)
 MEMORY_CLOCK_CORNERS ?= slow fast
 MEMORY_CLOCK_THREADS ?= 2

@@ -26,7 +26,7 @@ include scripts/memory_clock.mk
 # checks on both sets.
 SIGNOFF_ECO_OUT := build/signoff_eco
 
-signoff: slice-final top-final
+signoff: slice-final top-repair-final
 	@status=0; \
 	$(SIGNOFF) run signoff/dwc_slice.toml --out $(SLICE_RUN) || status=1; \
 	$(SIGNOFF) run signoff/tracery_dwc.toml --out $(TOP_RUN) || status=1; \
@@ -67,7 +67,7 @@ signoff-slvt:
 signoff-floorplan:
 	@mkdir -p $(SCRIPTS_OUT)
 	openroad -python -exit -no_splash scripts/check_floorplan_targets.py \
-	  --slice $(SLICE_PLACED) --top $(or $(TOP_FINAL_CHECK),$(TOP_RESULTS)/6_final.odb) \
+	  --slice $(SLICE_PLACED) --top $(or $(TOP_FINAL_CHECK),$(TOP_SIGNED_RESULTS)/6_final.odb) \
 	  --report $(SCRIPTS_OUT)/floorplan_targets.rpt
 
 # One sta session for each mode and corner, because a session holds one SDC

@@ -73,6 +73,67 @@ remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Tie cells split
+# ------------------------------------------------------------------------------
+
+# Synthesis gives a constant one tie cell for all its loads, and the flow
+# splits only what it sees before placement: in top run 8 one TIELOx1 of the
+# register file held slice_cfg_addr[6] of all four links over 245 um of wire,
+# 0.53 ns of slew at every corner. A load farther than ECO_TIE_REACH_UM from
+# its tie gets a tie of its own beside it. Distances run between pins, since
+# a memory's or a slice's origin lies far from its pins. The logic is
+# unchanged.
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+set tie_reach [expr { $::env(ECO_TIE_REACH_UM) * [$block getDbUnitsPerMicron] }]
+set ties {}
+foreach inst [$block getInsts] {
+  if { [string match TIE* [[$inst getMaster] getName]] } {
+    lappend ties $inst
+  }
+}
+set ties_added 0
+foreach tie $ties {
+  foreach output [$tie getITerms] {
+    set net [$output getNet]
+    if { ![$output isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    lassign [pin_center $output] tie_x tie_y
+    set far_loads {}
+    foreach load [$net getITerms] {
+      if { [$load getInst] eq $tie } {
+        continue
+      }
+      lassign [pin_center $load] load_x load_y
+      if { abs($load_x - $tie_x) + abs($load_y - $tie_y) > $tie_reach } {
+        lappend far_loads $load
+      }
+    }
+    foreach load $far_loads {
+      set name "eco_tie_$ties_added"
+      set copy [odb::dbInst_create $block [$tie getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      # Legalized with the other new cells
+      $copy setLocation {*}[pin_center $load]
+      $copy setPlacementStatus PLACED
+      $load disconnect
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      $load connect $copy_net
+      [$copy findITerm VDD] connect [$block findNet VDD]
+      [$copy findITerm VSS] connect [$block findNet VSS]
+      incr ties_added
+      utl::info FLW 988 [format "%s/%s: own tie %s, was on %s" [[$load getInst] getName] \
+                           [[$load getMTerm] getName] $name [$tie getName]]
+    }
+  }
+}
+step_done ties
+
+# ------------------------------------------------------------------------------
 # Capture clocks delayed
 # ------------------------------------------------------------------------------
 
@@ -96,6 +157,8 @@ proc worst_slack_of { args } {
   return $worst
 }
 
+# An empty ECO_CLOCK_DELAY_BUFFER leaves every clock as it is.
+set capture_clocks [expr { $::env(ECO_CLOCK_DELAY_BUFFER) ne "" }]
 set delay_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_BUFFER)]
 set delay_estimate $::env(ECO_CLOCK_DELAY_PS)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -116,8 +179,10 @@ foreach chosen [array names ::clock_arrival::chosen] {
 set delayed_clocks 0
 # A later search frees the paths found, so the endpoints are taken first.
 set short_endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
-  lappend short_endpoints [list [get_property $path endpoint] [get_property $path slack]]
+if { $capture_clocks } {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin] {
+    lappend short_endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  }
 }
 
 foreach endpoint $short_endpoints {
@@ -326,6 +391,7 @@ set changes [dict create \
   cells_removed $cells_removed \
   cells_moved   $cells_moved \
   delayed_clocks $delayed_clocks \
+  ties_added    $ties_added \
   nets_rerouted [dict size $rerouted] \
   route_drc     $route_drc]
 set changes_file [open $::env(OBJECTS_DIR)/eco_changes.figures w]

@@ -99,7 +99,8 @@ if { $label == "after" } {
   puts $summary "  \"start\": \"[dict get $changes start]\","
   puts $summary "  \"before\": [json_object $before {  }],"
   puts $summary "  \"after\": [json_object $after {  }],"
-  foreach name {cells_added cells_resized cells_removed cells_moved nets_rerouted route_drc} {
+  foreach name {cells_added cells_resized cells_removed cells_moved delayed_clocks ties_added
+                nets_rerouted route_drc} {
     puts $summary "  \"$name\": [dict get $changes $name],"
   }
   puts $summary "  \"runtime_s\": [json_object $runtime {  }]"
