@@ -165,6 +165,7 @@ between slices, and no banned cell after the ECO.
 | `make scan-sim`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
 | `make memory-clock-check LEVEL=...` | each memory clock pin's arrival against its registers, with their slacks |
 | `make kit-update` | writes the updated kit files (banned cells, layer RC, extraction rules) into `build/kit_update` and checks them |
+| `make top-repair-final` | the post-route repair of the routed top with the installed kit (tie cells split, slew, setup by sizing, hold to 12 ps), written to GDS in `build/tracery_dwc_repair`; this is the frozen top that sign-off, the hand-off and the top ECO take |
 | `make slice-eco-final`, `make top-eco-final` | the kit-update ECO of each frozen routed level; `make slice-eco-views` writes the ECO slice's views |
 | `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, SDC and sign-off reports of every level into `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
