@@ -186,9 +186,13 @@ slice-eco-views: slice-eco-final
 .PHONY: top-repair top-repair-final top-eco top-eco-final
 
 # Repair of the routed top, written as its fill stage. Its banned cells are
-# the flow's own.
+# the flow's own, less the fill cells that the flow places itself:
+# '*xp*_ASAP7*' would match FILLERxp5, the only cell beginning with F that
+# it covers.
+TOP_REPAIR_BANNED_CELLS = $(patsubst *xp*_ASAP7*,[!F]*xp*_ASAP7*,$(DONT_USE_PLACE))
+
 top-repair: top-final
-	mkdir -p $(TOP_REPAIR_OUT) && printf '%s\n' $(foreach cell,$(DONT_USE_PLACE),'$(cell)') > $(TOP_REPAIR_BANNED)
+	mkdir -p $(TOP_REPAIR_OUT) && printf '%s\n' $(foreach cell,$(TOP_REPAIR_BANNED_CELLS),'$(cell)') > $(TOP_REPAIR_BANNED)
 	$(FLOW_COMMON)/run_stage.sh $(TOP_REPAIR_STAMPS)/repair $(TOP_REPAIR_LOGS)/repair.log \
 	  "$(TOP_REPAIR_INPUTS)" '$(TOP_REPAIR_ARGS)' \
 	  "$(TOP_REPAIR_RESULTS)/6_1_fill.odb $(TOP_REPAIR_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/eco_summary.json" \
