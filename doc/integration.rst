@@ -332,15 +332,19 @@ The scan structure is given in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Top signal slew             18 pins over 0.32 ns at SS, the worst 0.53 ns on
-                            two link registers' configuration address inputs,
-                            and eight scan input buffers (top run 8)
+Top signal slew             6 pins over 0.32 ns at SS, the worst 0.352 ns on
+                            a scan input port buffer (top repair run 1; 18
+                            in top run 8)
+Top LVS                     one open clock trunk net (``net5372``) left by
+                            the post-route repair's routing (top repair
+                            run 1); top run 8 had none
 Flat hold at FF             -3.7 ps (func) and -5.0 ps (shift) from
-                            ``in_data[17]`` to its register, +2.4 ps in the
-                            top's own sign-off (top run 8)
+                            ``in_data[17]`` to its register in top run 8;
+                            not run on top repair run 1 until its open net
+                            is routed
 Insertion reserve           573.8 ps at SS, within 600 ps and 3.8 ps over
                             the 570 ps kept for the kit update (top run 8)
-Top ECO                     not run on the top of run 8
+Top ECO                     not run on the repaired top
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

@@ -33,18 +33,26 @@ sign-off command, frozen or ECO.
   updated kit -2.3 ps) and hold +8.9 ps at FF, with 0 route DRC and every
   memory clock pin within its window. The sign-off command gave SIGNOFF PASS
   on the ECO slice, with setup +2.75 ps at SS and hold +8.8 ps at FF.
-- **Top, frozen (top run 8).** Routed from an empty build folder on the
-  slice of run 9, with the rows cut out of the slice channels, far registers
-  moved to nearer clock leaves and the scan input nets repaired after global
-  routing. Clock insertion (573.8 ps at SS), skew (89.1 ps at SS, 74.5 ps at
-  FF), clock slew, port skew, the stream port targets, slack, IR drop, LVS
-  and routing pass. The sign-off command fails it on signal slew: 18 pins over
-  0.32 ns at SS, the worst 0.53 ns on two link registers' configuration
-  address inputs and 0.32 to 0.39 ns on eight scan input buffers. Flat
-  timing of the hierarchy misses hold at FF by 3.7 ps on an input stream
-  port (`in_data[17]`), which the top's own run passes at +2.4 ps; shift FF misses by 5.0 ps. DRC,
-  LVS and the level check pass, with setup +2.1 ps at SS and hold +2.4 ps at
-  FF.
+- **Top, frozen (top run 8 and top repair run 1).** Top run 8 was routed
+  from an empty build folder on the slice of run 9. Its clock insertion
+  (573.8 ps at SS), skew (89.1 ps at SS, 74.5 ps at FF), clock slew, port
+  skew, stream port targets, slack, IR drop, DRC, LVS and routing pass. It
+  failed on signal slew, with 18 pins over 0.32 ns at SS. Flat timing of the
+  hierarchy missed hold at FF by 3.7 ps on `in_data[17]`, because its port
+  budgets count from a register 6 ps earlier than the top's own run does.
+  The post-route repair (`make top-repair-final`, top repair run 1) changes
+  the routed top in place:
+  - it gives six far loads of two shared tie cells their own ties;
+  - it mends slew with the scan inputs' case analysis lifted;
+  - it repairs hold to a 12 ps margin.
+
+  Its extraction reads 6 slew misses (5 scan input port buffers and one link
+  cell), setup +10.1 ps at SS and hold +4.5 ps at FF. The sign-off command
+  passes its slack, clocks and power, but fails it on LVS and parasitics.
+  Its incremental detailed route left the clock trunk net `net5372` open at
+  `wire5373/Y` while it reported 0 violations. That net must be routed again
+  before the repaired top can be judged in full. Flat timing cannot run on
+  it until then.
 - **Top, kit-update ECO.** Not run on the databases of this build. Top ECO
   run 1 repaired setup and hold on its own extraction, on the top of run 6,
   and was never judged by the command.
@@ -79,15 +87,15 @@ run that measured it.
 | Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top run 8 |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
 | Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top run 8 |
-| Top setup and hold, routed | no negative slack | setup +2.1 ps at SS; hold +23.7 ps at SS, +2.4 ps at FF | top sign-off run 8 |
-| Flat timing of the hierarchy | no negative slack | setup +244.0 ps at FF, func and shift pass at SS; hold -3.7 ps at func FF and -5.0 ps at shift FF on `in_data[17]` (open) | `scripts/flat_sta.tcl`, top run 8 |
+| Top setup and hold, routed | no negative slack | setup +10.1 ps at SS; hold +22.8 ps at SS, +4.5 ps at FF (run 8: +2.1, +23.7, +2.4 ps) | top sign-off on top repair run 1 |
+| Flat timing of the hierarchy | no negative slack | run 8: setup +244.0 ps at FF, func and shift pass at SS; hold -3.7 ps at func FF and -5.0 ps at shift FF on `in_data[17]` (open); not run on top repair run 1, whose open net stops it | `scripts/flat_sta.tcl`, top run 8 |
 | Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 573.8 ps at SS (3.8 ps over the 570 reserve), 385.5 ps at FF | `scripts/clock_report.tcl`, top run 8 |
 | Skew across the hierarchy | at most 100 ps | 89.1 ps at SS, 74.5 ps at FF | `scripts/clock_report.tcl`, top run 8 |
 | Slice's own insertion | at most 300 ps | 252.1 to 252.8 ps at SS; slice pins 293.8 to 303.5 ps | `scripts/clock_report.tcl`, top run 8 |
 | Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 527.5 and 517.1 ps, FF 348.3 and 341.2 ps; farthest 35.9 ps from its group's mean at SS | `scripts/clock_report.tcl`, top run 8 |
 | Top clock pins | slew at most 60 ps at TT, port skew 50 ps | pass | top sign-off run 8 |
-| Top signal slew | at most 0.32 ns at SS | 18 pins over, worst 0.53 ns (open; 48 in run 7) | top sign-off run 8 |
-| Top DRC, LVS, routing | clean | pass, pass, 0 router markers | top sign-off run 8 |
+| Top signal slew | at most 0.32 ns at SS | 6 pins over, worst 0.352 ns on `scan_in_block_buffer_31/Y` (open; 18 in run 8, 48 in run 7) | top sign-off on top repair run 1 |
+| Top DRC, LVS, routing | clean | run 8: pass, pass, 0 router markers; top repair run 1: LVS fails on one open clock trunk net (`net5372`) | top sign-off runs 8 and repair run 1 |
 | Top IR drop | 2.1% per rail | 1.41% VDD, 1.31% VSS | top sign-off runs 7 and 8 |
 | Top power | recorded | 170.7 mW | top sign-off run 8 |
 | Top SLVT share | at most 25%, no SLVT state cell | 14.1%, none | `scripts/check_slvt.py`, top run 8 |
@@ -95,6 +103,7 @@ run that measured it.
 | Slice ECO, setup at SS | no negative slack | +2.75 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +8.8 ps at FF; SIGNOFF PASS | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO run 4, `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted, 0 route DRC | slice ECO run 4 |
+| Top memory clock pins | within 60 ps of their registers, no negative slack | 1.2 to 12.6 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.3 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top repair run 1 |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.0 ps before its earliest register at SS; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO run 4 |
 | Top ECO | no negative slack under the updated kit | ECO's own extraction: setup -13.2 to +16.2 ps at SS, hold -2.1 to +4.6 ps at FF, 19 cells added, 16 resized, 0 route DRC, no banned cell; not judged by the sign-off command | top ECO run 1 |
 
