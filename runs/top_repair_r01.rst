@@ -107,14 +107,19 @@ no longer among the ten worst hold endpoints.
    FAIL  parasitics   fail SS: 1 of 22556 loaded nets have no or partial parasitics (unrouted or open?): net5372
    OPEN  electrical   fail slew/func/SS: 6 pins over; worst scan_in_block_buffer_31/Y 0.3521 ns (at most 0.32)
    FAIL  lvs          fail opens: 1 of 22563 nets open: net5372 (wire5373/Y on M1 at 152.750 181.674 um does not reach clock_trunk_2/A)
+   FAIL  routing      fail rules/Metal_Spacing/M6: clock_trunk_middle_net and u_regfile/u_core_registers/net10714 at 215.726 183.360 um
+   FAIL  routing      fail rules/Min_Area/M6: net5372 at 153.804 181.520 um, net5372 at 159.632 181.520 um
 
 The open net is the clock trunk between the repeater ``wire5373`` and
 ``clock_trunk_2``. No cell on it moved or changed, and its pins are the same
 as in top run 8, so the repair did not take its wire off. The detailed
 router ripped up and routed again its end near ``wire5373`` while it mended
 the rerouted nets around it. It then reported 0 violations with the net
-open. The check after the repair compares macros and cells only, and does not
-see opens.
+open. It also left two M6 minimum-area marks on that net's new end, and
+one M6 spacing mark between the trunk net ``clock_trunk_middle_net`` and a
+register file net. The trunk's wires carry a non-default rule, which the
+incremental route does not keep clear. The check after the repair compares
+macros and cells only, and does not see opens.
 
 ``make memory-clock-check LEVEL=tracery_dwc`` on the repaired top passes at
 SS and FF: each reference memory's clock pin is 1.2 to 12.6 ps before its

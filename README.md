@@ -48,9 +48,10 @@ sign-off command, frozen or ECO.
 
   Its extraction reads 6 slew misses (5 scan input port buffers and one link
   cell), setup +10.1 ps at SS and hold +4.5 ps at FF. The sign-off command
-  passes its slack, clocks and power, but fails it on LVS and parasitics.
-  Its incremental detailed route left the clock trunk net `net5372` open at
-  `wire5373/Y` while it reported 0 violations. That net must be routed again
+  passes its slack, clocks and power, but fails it on LVS, routing and
+  parasitics. Its incremental detailed route left the clock trunk net
+  `net5372` open at `wire5373/Y` while it reported 0 violations, and left
+  three M6 marks on the trunk's non-default-rule wires. That net must be routed again
   before the repaired top can be judged in full. Flat timing cannot run on
   it until then.
 - **Top, kit-update ECO.** Not run on the databases of this build. Top ECO
@@ -95,7 +96,7 @@ run that measured it.
 | Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 527.5 and 517.1 ps, FF 348.3 and 341.2 ps; farthest 35.9 ps from its group's mean at SS | `scripts/clock_report.tcl`, top run 8 |
 | Top clock pins | slew at most 60 ps at TT, port skew 50 ps | pass | top sign-off run 8 |
 | Top signal slew | at most 0.32 ns at SS | 6 pins over, worst 0.352 ns on `scan_in_block_buffer_31/Y` (open; 18 in run 8, 48 in run 7) | top sign-off on top repair run 1 |
-| Top DRC, LVS, routing | clean | run 8: pass, pass, 0 router markers; top repair run 1: LVS fails on one open clock trunk net (`net5372`) | top sign-off runs 8 and repair run 1 |
+| Top DRC, LVS, routing | clean | run 8: pass, pass, 0 router markers; top repair run 1: LVS and routing fail on one open clock trunk net (`net5372`) and three M6 marks on the trunk | top sign-off runs 8 and repair run 1 |
 | Top IR drop | 2.1% per rail | 1.41% VDD, 1.31% VSS | top sign-off runs 7 and 8 |
 | Top power | recorded | 170.7 mW | top sign-off run 8 |
 | Top SLVT share | at most 25%, no SLVT state cell | 14.1%, none | `scripts/check_slvt.py`, top run 8 |
