@@ -37,3 +37,4 @@ top_r08a_channel_blockage,tracery_dwc,placement (stopped: DPL-0033 on channel en
 slice_r09_rebuild,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,853cb85
 slice_eco_r04_capture_clocks,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.009,0,0,4260.8,n/a,6e29271
 top_r08_channels_leaves,tracery_dwc,signoff (routed; electrical open),0.002,0.000,0.002,0,0,2978.5,n/a,853cb85
+top_repair_r01,tracery_dwc,signoff (routed; lvs, routing, parasitics and electrical open; DRC not finished),0.010,0.000,0.0045,0,n/a,n/a,n/a,134635e

@@ -96,7 +96,8 @@ repair is the next step.
 ==============================
 
 ``signoff run signoff/tracery_dwc.toml -j 8 --record`` judged the repaired
-top. Slack, clocks, power, IR drop, constraints, placement, crossings, grid,
+top. DRC, mutants, levels, goals and the record had not finished when this
+record was written, so the run's verdict is not given here. Slack, clocks, power, IR drop, constraints, placement, crossings, grid,
 equivalence, bench, gate-level simulation and coverage pass. Setup is
 +10.1 ps at SS (``u_encoder/entry_event``) and hold +4.5 ps at FF, on the
 scan input of ``u_queue/g_slot[4].stored_delta[137]``; the stream ports are
