@@ -315,7 +315,8 @@ After ``rst_n`` rises, the block clears its accumulators and references, and
 ``rst_n`` high. Both resets may be asserted together, and each keeps its own
 minimum. Every output is undefined from power-up until the first reset of
 its domain has reached the logic. With ``test_mode`` at 1 the synchronizers
-are bypassed, so the scan controller governs reset directly. The observable
+are bypassed, so the scan controller governs reset directly, and a core
+reset of one ``clk`` edge resets the core and the slices. The observable
 behavior of each reset is specified in section 4 of the Tracery-DWC
 interface specification.
 

@@ -301,8 +301,14 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so the scan
 controller governs reset. Each domain is then in reset exactly while its
 reset input is low. The masked outputs are 0 at every rising edge of their
 clock that sees the input low, and an access or a transfer may start in the
-first cycle after the first rising edge that sees it high. The minimum
-lengths and everything else in this section are as with ``test_mode`` at 0.
+first cycle after the first rising edge that sees it high.
+
+The core logic and every slice take ``rst_n`` at the same edge, so a core
+reset of one rising edge of ``clk`` gives the outcome of section 4.1 in the
+core. The APB side can miss a core reset shorter than 4 periods of ``pclk``,
+so STATUS.CORE_RESET need not show it, and no APB access to a core or slice
+register may be in progress during it. ``presetn`` keeps its minimum length,
+and everything else in this section is as with ``test_mode`` at 0.
 
 5. Throughput
 =============

@@ -163,7 +163,10 @@ Each domain has one active-low reset input sampled by a ``reset_sync`` of two
 scan flops. Every other flop is reset synchronously from its domain's reset,
 and pure data registers qualified by a valid bit go without reset. With
 ``test_mode`` at 1 every synchronizer output is bypassed by the raw reset
-input, so the scan controller governs reset in test.
+input, so the scan controller governs reset in test. The core logic and the
+slices then take ``rst_n`` at the same edge, so one edge of ``clk`` with
+``rst_n`` low resets the core (Tracery-DWC interface specification, section
+4.4).
 
 The core domain samples ``rst_n`` three times. ``u_core_reset`` at the
 south-west corner gives the domain's reset, which STATUS.CORE_RESET reports,

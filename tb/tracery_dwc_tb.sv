@@ -1175,6 +1175,18 @@ module tracery_dwc_tb;
     rst_n = 1'b1;
   endtask
 
+  // With test_mode at 1 a core reset needs one clk edge, since the core logic
+  // and every slice take rst_n at that edge
+  task automatic edge_core_reset();
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    flush_streams();
+  endtask
+
   // The whole run has test_mode at 1 and scan_en at 0
   task automatic test_reset_bypass();
     logic [31:0] value;
@@ -1221,6 +1233,15 @@ module tracery_dwc_tb;
     ready_mode = READY_LOW;
     bypass_core_reset(1'b1);
     ready_mode = READY_HIGH;
+
+    // One-edge core resets while results stream out, at each phase of the
+    // READ pacing
+    for (int phase = 0; phase < 4; phase++) begin
+      run_to_step(5 + phase);
+      wait_output_beats(output_beats + 150);
+      repeat (phase) @(posedge clk);
+      edge_core_reset();
+    end
     run_to_end();
   endtask
 

@@ -1049,7 +1049,17 @@ def build_reset_bypass():
     case.core_reset()
     case.wait(300)
     case.configure(config)
-    frame = paste_blob(frame, rng, 7, 17, 3, 3, [25] * CHANNELS)
+
+    # Core resets of one clk edge in the middle of the readout, one at each
+    # phase of the four-cycle READ pacing
+    for phase in range(4):
+        frame = paste_blob(frame, rng, 7 + 4 * phase, 17 - 3 * phase, 3, 3, [25 + 10 * phase] * CHANNELS)
+        case.frame(frame, cut=True)
+        case.step(5 + phase)
+        case.core_reset()
+        case.wait(300)
+        case.configure(config)
+    frame = paste_blob(frame, rng, 20, 3, 3, 3, [60] * CHANNELS)
     case.frame(frame)
     case.idle()
     case.check_status()

@@ -80,7 +80,7 @@ run that measured it.
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
 | Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 22 of 22 at each level | slice run 8, top run 6 |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` on a9f86d7 |
-| Mutants | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; survivors below | `signoff run --only mutants` on a9f86d7 |
+| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | `signoff run --only mutants`, top on the commit of the one-edge reset test, slice on a9f86d7 |
 | Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 and 9 |
 | Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off runs 8 and 9 |
 | Slice memory clock pins | within 60 ps of their registers, no negative slack | 14 to 40 ps before the earliest register; read-out setup +1.0 ps | `make memory-clock-check`, slice run 8 |
@@ -113,31 +113,24 @@ run that measured it.
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO run 5 |
 | Top ECO | no negative slack under the updated kit | ECO's own extraction: setup -13.2 to +16.2 ps at SS, hold -2.1 to +4.6 ps at FF, 19 cells added, 16 resized, 0 route DRC, no banned cell; not judged by the sign-off command | top ECO run 1 |
 
-The mutant survivors are untested at the ports, and each is argued
-equivalent there under the protocol of the interface specification. An
-inverted bit of one bank's registered word address (`word_a[3]`) is carried
-through the later stages, so every read, write and forwarding compare of that
-bank uses the same other word. The bank then holds its words in another order,
-and the CLEAR after every core reset writes all 128 words while no command
-reaches the slice. Inverting `test_mode` at the slice link's reset multiplexer
-moves the slice's reset one `clk` edge away from the link's. Commands and
-configuration reach the slice only through link registers that the same reset
-clears, and a result that the slice still holds at the first reset edge is
-dropped by the link at the second, so only a core reset of one edge tells the
-two apart. The specification requires 40 cycles in both modes. With
-`test_mode` at 1, a one-edge reset during a readout gave a wrong beat on the
-mutant, while a two-edge or 40-cycle reset at each of 8 phases of the readout
-did not. An inverted clock at the gate of channel buffer entry 1 loads the
-entry at the falling edge, from registers that hold still over the whole
-cycle. A requantizer could see that only by reading the entry at the edge
-that overwrites it, which needs all four entries in use, and the queue's READ
-pacing keeps at most 4 channels (one entry) waiting in every bench run. In the
-slice, a bank's read enable stuck at 1 only adds reads whose data feeds no
-sum, so only the memory's clock power changes. A copy of the RTL with each
-survivor applied to every instance gave the same hash of every output port at
-every edge in all 11 bench runs. That hash is not part of the bench, which by
-rule sees only the ports, so no bench run kills these survivors and they stay
-listed here.
+Two survivors of the top's draw stay, and both are equivalent at the ports,
+so no bench run can catch them. An inverted bit of one bank's registered
+word address (`word_a[3]`) is carried through the later stages, so every
+read, write and forwarding compare of that bank uses the same other word.
+The bank then holds its words in another order, and the CLEAR after every
+core reset writes all 128 words while no command reaches the slice. An
+inverted clock at the gate of channel buffer entry 1 loads the entry at the
+falling edge, from registers that hold still over the whole cycle. A
+requantizer could see that only by reading the entry at the edge that
+overwrites it, which needs all four entries in use. The event queue caps its
+READ tokens at one READ's worth, so READs are never closer than four cycles
+and at most one entry holds channels not yet taken, whatever the ports do.
+Inverting `test_mode` at the slice link's reset multiplexer, a survivor of
+earlier runs, is now caught by the one-edge core resets of the
+`reset_bypass` run, one at each phase of the READ pacing (Tracery-DWC
+interface specification, section 4.4). In the slice, a bank's read enable
+stuck at 1 only adds reads whose data feeds no sum, so only the memory's
+clock power changes.
 
 Figures that rest on the memories' typical-only Liberty models carry a 10%
 derate and are estimates. Open items are listed in `signoff/pending`.
