@@ -986,8 +986,11 @@ route, which the router never moves, and as ROUTED again after it. Against
 a fixed trunk three times the minimum width, the router kept new wires at
 the minimum spacing where the kit's spacing table asks 0.072 um (24 marks in
 top repair run 2), so every wide segment of a net with a non-default rule
-gets an obstruction widened by that spacing for the route. The extraction
-after the ECO stops the stage when a driver's extracted network misses one
+gets an obstruction widened by that spacing for the route. When the route
+ends its passes with violations left (one M2 spacing mark still stood in the
+51st pass of top repair run 3), the signal nets named at each mark lose
+their wires and are routed again in one more run of the router.
+The extraction after the ECO stops the stage when a driver's extracted network misses one
 of its loads. On the top, the electrical repair runs at a 20% slew margin,
 since at no margin it left pins that timing in the same session listed, and
 uses buffers from ``BUFx4`` up, since its ``BUFx2`` buffers on long data

@@ -111,7 +111,7 @@ TOP_REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_REPAIR_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                     $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl \
-                    $(TOP_STAMPS)/final $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/check_eco.py
+                    $(TOP_STAMPS)/final $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/check_eco.py
 TOP_REPAIR_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_REPAIR_STAMPS)/repair \
                           $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl $(SLICE_STAMPS)/final
 
@@ -135,7 +135,7 @@ SLICE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SLICE_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(FLOW_MK_DIR)/dwc_slice/late_stages.mk $(SLICE_SDC) \
                    $(SLICE_STAMPS)/final $(KIT_UPDATE_FILES) \
-                   $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/slice_rc.tcl $(ECO_DIR)/check_eco.py
+                   $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/slice_rc.tcl $(ECO_DIR)/check_eco.py
 SLICE_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_CONFIG) $(SLICE_ECO_STAMPS)/eco \
                          $(KIT_UPDATE_FILES) $(ECO_DIR)/slice_rc.tcl
 
@@ -160,7 +160,7 @@ TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE
 TOP_ECO_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                  $(TOP_MK_DIR)/tracery_dwc/grt_layers.tcl \
                  $(TOP_SIGNED_STAMP) $(TOP_ECO_STAMPS)/views $(KIT_UPDATE_FILES) \
-                 $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py
+                 $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl $(ECO_DIR)/extract.tcl $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py
 TOP_ECO_FINAL_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_ECO_STAMPS)/eco \
                        $(SLICE_ECO_STAMPS)/final $(KIT_UPDATE_FILES) $(ECO_DIR)/top_rc.tcl
 

@@ -3,18 +3,18 @@ dwc_slice,bench_frame_cycles,1174
 dwc_slice,bench_frame_period,3454
 dwc_slice,bench_readout_cycles,2301
 dwc_slice,bench_requantizers,1
-dwc_slice,cell_area_um2,4249.11
+dwc_slice,cell_area_um2,4260.45
 dwc_slice,core_area_um2,12547.2
 dwc_slice,die_area_um2,12817.4
 dwc_slice,excepted_endpoints,0
 dwc_slice,exceptions,4
-dwc_slice,hold_slack_ns,0.004218
+dwc_slice,hold_slack_ns,0.007244
 dwc_slice,period_ns,1
 dwc_slice,power_mw,38.9619
-dwc_slice,setup_slack_ns,0.005844
-dwc_slice,synth_cells,26956
-dwc_slice,timed_endpoints,15194
-dwc_slice,wire_length_um,176651
+dwc_slice,setup_slack_ns,0.000971
+dwc_slice,synth_cells,26551
+dwc_slice,timed_endpoints,15230
+dwc_slice,wire_length_um,178361
 dwc_slice_eco,bench_frame_cycles,1174
 dwc_slice_eco,bench_frame_period,3454
 dwc_slice_eco,bench_readout_cycles,2301

@@ -397,15 +397,17 @@ source [file join [file dirname [info script]] wide_keepout.tcl]
 set keepouts [add_wide_keepouts $block]
 utl::info FLW 984 "ECO keeps new wires off [llength $keepouts] wide wire segments"
 detailed_route {*}$route_args
-remove_keepouts $keepouts
 
-set route_drc 0
-if { [file exists $drc_report] } {
-  set report_file [open $drc_report]
-  set route_drc [regexp -all -line {^violation type:} [read $report_file]]
-  close $report_file
-}
+source [file join [file dirname [info script]] route_cleanup.tcl]
+set route_drc [route_violations $drc_report]
 utl::info FLW 982 "ECO detailed route left $route_drc violations"
+
+# The router can end its passes on a mark that it only moves about: top
+# repair run 3 still held one M2 spacing mark in its 51st pass. The signal
+# nets named at each mark lose their wires and are routed again, in at most
+# one more run of the router. Fixed clock wires stay as they are.
+set route_drc [reroute_marked_nets $block $drc_report $route_args $fixed_clock_nets 1]
+remove_keepouts $keepouts
 foreach net $fixed_clock_nets {
   set_wire_type $net ROUTED
 }
