@@ -41,3 +41,5 @@ top_repair_r01,tracery_dwc,signoff (routed; lvs, routing, parasitics and electri
 slice_eco_r05_fixed_clock_wires,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.008,0,0,4260.8,n/a,e0667c0
 top_repair_r02,tracery_dwc,signoff (routed; routing failed on 24 M6/M7 spacing marks at the trunk; electrical open on 3 pins; DRC deck and LVS pass),0.007,0.000,0.009,0,24 routing marks (deck 0),n/a,n/a,e0667c0
 top_repair_r03,tracery_dwc,detailed route (51st pass; 1 violation left at this record; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,fa2ae69
+slice_r10_rebuild,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,caf6d03
+slice_eco_r06_rebuild,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.008,0,0,4260.8,n/a,662fb89
