@@ -989,7 +989,12 @@ top repair run 2), so every wide segment of a net with a non-default rule
 gets an obstruction widened by that spacing for the route. When the route
 ends its passes with violations left (one M2 spacing mark still stood in the
 51st pass of top repair run 3), the signal nets named at each mark lose
-their wires and are routed again in one more run of the router.
+their wires and are routed again in one more run of the router. In top
+repair run 4 that mark lay between an M3 wire and the slice's obstruction,
+in the 0.54 um strip inside the slice's outline that its abstract leaves
+open, and the rerouted net took the same track. The slice's abstract is
+therefore obstructed up to its outline on every layer without a slice pin
+(M1 to M4 and M6), so that no top wire runs inside it.
 The extraction after the ECO stops the stage when a driver's extracted network misses one
 of its loads. On the top, the electrical repair runs at a 20% slew margin,
 since at no margin it left pins that timing in the same session listed, and

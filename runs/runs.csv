@@ -43,3 +43,5 @@ top_repair_r02,tracery_dwc,signoff (routed; routing failed on 24 M6/M7 spacing m
 top_repair_r03,tracery_dwc,detailed route (51st pass; 1 violation left at this record; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,fa2ae69
 slice_r10_rebuild,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,caf6d03
 slice_eco_r06_rebuild,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.008,0,0,4260.8,n/a,662fb89
+top_r09_rebuild,tracery_dwc,routed (repair's extraction; not judged),0.002,0.000,0.0005,0,0,n/a,n/a,caf6d03
+top_repair_r04,tracery_dwc,signoff (routed; SIGNOFF OPEN on 1 M2 routing mark at the slice edge; 28 passed),0.018,0.000,0.0049,0,1 routing mark (deck 0),2993,n/a,662fb89

@@ -40,3 +40,10 @@ judged, and the sign-off figures of the repaired top are those of top
 repair run 2. The route stops at its 64th pass whatever is left, and the
 stage then writes its database with the count of violations left; those
 are for a scripted ECO on the routed database.
+
+3. End
+======
+
+The machine was replaced before the route ended, and the run died with it,
+so it was never judged. Top repair run 4 repeated it on the same flow with
+one more step, and its route shows what run 3 would have ended with.

@@ -37,7 +37,7 @@ proc reroute_marked_nets { block report route_args kept_nets rounds } {
     incr round
     set names [marked_nets $report]
     if { [llength $names] == 0 } {
-      utl::warn FLW 987 "$report holds $left violations and names no net"
+      utl::warn FLW 994 "$report holds $left violations and names no net"
       break
     }
     global_route -start_incremental
@@ -45,7 +45,7 @@ proc reroute_marked_nets { block report route_args kept_nets rounds } {
     foreach name $names {
       set net [$block findNet $name]
       if { $net == "NULL" } {
-        utl::warn FLW 988 "$report names net $name, which the block does not hold"
+        utl::warn FLW 995 "$report names net $name, which the block does not hold"
         continue
       }
       if { [$net getSigType] in {POWER GROUND} || $net in $kept_nets } {
@@ -59,13 +59,13 @@ proc reroute_marked_nets { block report route_args kept_nets rounds } {
     }
     global_route -end_incremental
     if { [llength $cleared] == 0 } {
-      utl::warn FLW 986 "no signal net to reroute at the $left violations left"
+      utl::warn FLW 993 "no signal net to reroute at the $left violations left"
       break
     }
     file rename -force $report $report.$round
     detailed_route {*}$route_args
     set left [route_violations $report]
-    utl::info FLW 985 "reroute round $round took [llength $cleared] nets ([join $cleared { }]), $left violations left"
+    utl::info FLW 992 "reroute round $round took [llength $cleared] nets ([join $cleared { }]), $left violations left"
   }
   return $left
 }
