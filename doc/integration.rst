@@ -230,8 +230,8 @@ FF      340          +/- 30 ps   310 to 370
 Insertion and skew are measured on the sign-off runs by
 ``scripts/clock_report.tcl`` (``make signoff-clocks``), in flat timing of
 both levels. The measured figures of each state are given in the following
-table, in ps. The frozen figures come from top run 8 with slice run 9; the
-post-route repair holds every clock wire as it is. TT is not part of the
+table, in ps. The frozen figures come from top repair run 4, on top run 9
+with slice run 10. The post-route repair holds every clock wire as it is. TT is not part of the
 sign-off script's corners, and the ECO top has not been judged in this
 release.
 
@@ -248,11 +248,11 @@ release.
      - Skew across the hierarchy
    * - frozen
      - SS
-     - 527.5
-     - 517.1
+     - 527.4
+     - 516.9
      - 35.9 (input group)
-     - 573.8
-     - 89.1
+     - 575.3
+     - 90.8
    * - frozen
      - TT
      - not run
@@ -262,11 +262,11 @@ release.
      - not run
    * - frozen
      - FF
-     - 348.3
-     - 341.2
+     - 348.2
+     - 341.1
      - 28.0 (input group)
-     - 385.5
-     - 74.5
+     - 386.6
+     - 75.7
    * - ECO
      - SS
      - not run
@@ -401,11 +401,11 @@ The shares and the measured drop are given in the following table.
      - Measured, ECO
    * - inside the slice, M7 pins to cells
      - 0.4%
-     - 0.134% VDD, 0.138% VSS (slice run 9)
-     - 0.134% VDD, 0.138% VSS (slice ECO run 5)
+     - 0.134% VDD, 0.138% VSS (slice run 10)
+     - 0.134% VDD, 0.138% VSS (slice ECO run 6)
    * - bumps to slice pins and top cells
      - 2.1%
-     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top repair run 2)
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top repair run 4)
      - not run
    * - total per rail
      - 2.5%
@@ -550,15 +550,13 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Top routing                 24 M6 and M7 spacing marks between the wide clock
-                            trunk and wires that the post-route repair added
-                            (top repair run 2); top repair run 3 keeps them
-                            apart
-Top signal slew             3 pins over 0.32 ns at SS, the worst 0.397 ns, on
-                            buffers that the post-route repair added (top
-                            repair run 2; 18 in top run 8)
-Insertion reserve           573.8 ps at SS, within 600 ps and 3.8 ps over
-                            the 570 ps kept for the kit update (top run 8)
+Top routing                 1 M2 spacing mark between ``net4920`` and
+                            ``u_slice0``, inside the strip at the slice's
+                            edge that its abstract leaves open (top repair
+                            run 4); the slice's views now obstruct it
+Insertion reserve           575.3 ps at SS, within 600 ps and 5.3 ps over
+                            the 570 ps kept for the kit update (top repair
+                            run 4)
 Top ECO                     not judged on the repaired top
 ==========================  ==================================================
 
