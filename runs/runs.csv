@@ -46,3 +46,4 @@ slice_eco_r06_rebuild,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.
 top_r09_rebuild,tracery_dwc,routed (repair's extraction; not judged),0.002,0.000,0.0005,0,0,n/a,n/a,caf6d03
 top_repair_r04,tracery_dwc,signoff (routed; SIGNOFF OPEN on 1 M2 routing mark at the slice edge; 28 passed),0.018,0.000,0.0049,0,1 routing mark (deck 0),2993,n/a,662fb89
 top_eco_r02_stopped,tracery_dwc,kit-update ECO detailed route (stopped in its 26th pass with 1 violation; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,662fb89
+top_r10_slice_outline,tracery_dwc,detailed route (running at this record; global route 0 overflow; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,e1a70ab
