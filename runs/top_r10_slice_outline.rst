@@ -27,6 +27,7 @@ misses and added 689 hold buffers, against 70 and 777 in top runs 8 and 9.
 =======================
 
 At this record the detailed route was running, with 7,365 violations after
-its first pass against 7,037 in top run 9, so the run is not judged.
+its first pass and 1,106 after its second (top run 9: 7,037 and 1,048),
+so the run is not judged.
 Its result, the post-route repair on it, the sign-off and the top's ECO are
 the next steps.
