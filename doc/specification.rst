@@ -994,7 +994,20 @@ repair run 4 that mark lay between an M3 wire and the slice's obstruction,
 in the 0.54 um strip inside the slice's outline that its abstract leaves
 open, and the rerouted net took the same track. The slice's abstract is
 therefore obstructed up to its outline on every layer without a slice pin
-(M1 to M4 and M6), so that no top wire runs inside it.
+(M1 to M4 and M6), so that no top wire runs inside it. The router of top
+run 11 then ran an M5 wire on the track just outside ``u_slice0``'s west
+edge, where M5 keeps the abstract's own obstruction, and its jog onto that
+track put an M4 via end 0.013 um from the M4 obstruction; the mark moved up
+and down the edge through the last 40 of its 49 passes. Before the
+post-route detailed route, each edge of a slice along which a layer's tracks
+run, where the slice's obstruction on that layer stops inside the outline
+(M5 and M7 at the west and east edges), gets an obstruction outside the edge
+two of the layer's pitches wide, taken away after the route. The reroute of
+the marked nets runs in at most two rounds, each with the track at every
+mark closed for two pitches on either side along the layer's direction, so
+that the net cannot take the same track again. On the top each detailed
+route stops at 30 passes: the routes of top repair run 4 and top run 11 came
+to their last marks in their 7th and 9th passes and only moved them after.
 The extraction after the ECO stops the stage when a driver's extracted network misses one
 of its loads. On the top, the electrical repair runs at a 20% slew margin,
 since at no margin it left pins that timing in the same session listed, and

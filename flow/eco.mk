@@ -58,11 +58,18 @@ TOP_SLEW_MARGIN ?= 20
 # BUFx4 up; hold repair keeps every buffer.
 TOP_REPAIR_DONT_USE ?= BUFx2_ASAP7_* BUFx3_ASAP7_*
 
+# Passes of each detailed route on the top's database. Top repair run 4 came
+# to its last mark in its 7th pass and held it to its 49th, and top run 10 to
+# its last two in its 9th, held past its 29th. Thirty passes leave three times
+# the passes those routes needed, and the reroute of the marked nets follows.
+TOP_ROUTE_PASSES ?= 30
+
 # Repair and extraction time each level with the constraints that sign-off
 # reads, not with the SDC that the flow wrote.
 SLICE_ECO_ARGS = $(ECO_KIT_ARGS) ECO_SDC_FILE=$(SLICE_SDC)
 TOP_ECO_ARGS   = $(ECO_KIT_ARGS) ECO_SDC_FILE=$(TOP_SDC) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
-                 ECO_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)"
+                 ECO_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)" \
+                 DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)
 
 ECO_CHECK = openroad -python -exit -no_splash $(ECO_DIR)/check_eco.py
 
@@ -103,7 +110,8 @@ TOP_REPAIR_BANNED   = $(TOP_REPAIR_OUT)/dont_use.txt
 TOP_REPAIR_ARGS = DONT_USE_CELLS="$(DONT_USE_PLACE)" HOLD_SLACK_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) \
                   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_TIE_REACH_UM=$(ECO_TIE_REACH_UM) \
                   ECO_CLOCK_DELAY_BUFFER= ECO_CLOCK_DELAY_PS=0 ECO_SDC_FILE=$(TOP_SDC) \
-                  SLEW_MARGIN=$(TOP_SLEW_MARGIN) ECO_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)"
+                  SLEW_MARGIN=$(TOP_SLEW_MARGIN) ECO_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)" \
+                  DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)
 TOP_REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_OUT) \
                   TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \

@@ -47,3 +47,6 @@ top_r09_rebuild,tracery_dwc,routed (repair's extraction; not judged),0.002,0.000
 top_repair_r04,tracery_dwc,signoff (routed; SIGNOFF OPEN on 1 M2 routing mark at the slice edge; 28 passed),0.018,0.000,0.0049,0,1 routing mark (deck 0),2993,n/a,662fb89
 top_eco_r02_stopped,tracery_dwc,kit-update ECO detailed route (stopped in its 26th pass with 1 violation; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,662fb89
 top_r10_slice_outline,tracery_dwc,detailed route (running at this record; global route 0 overflow; not judged),n/a,n/a,n/a,0,n/a,n/a,n/a,e1a70ab
+slice_r11_clean_build,dwc_slice,signoff (routed; SIGNOFF PASS),0.001,0.000,0.007,0,0,4260.5,n/a,7c7e3e5
+slice_eco_r07_clean_build,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS),0.003,0.000,0.008,0,0,4260.8,n/a,7c7e3e5
+top_r11_clean_build,tracery_dwc,routed (2 router marks at u_slice0's west edge; repair's extraction; not judged),0.012,0.000,-0.0148,0,2 router marks,n/a,n/a,7c7e3e5

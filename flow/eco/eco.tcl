@@ -396,6 +396,9 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 source [file join [file dirname [info script]] wide_keepout.tcl]
 set keepouts [add_wide_keepouts $block]
 utl::info FLW 984 "ECO keeps new wires off [llength $keepouts] wide wire segments"
+set edge_keepouts [add_block_edge_keepouts $block {dwc_slice}]
+utl::info FLW 979 "ECO keeps wires off the tracks beside [llength $edge_keepouts] partition edges"
+set keepouts [concat $keepouts $edge_keepouts]
 detailed_route {*}$route_args
 
 source [file join [file dirname [info script]] route_cleanup.tcl]
@@ -404,9 +407,10 @@ utl::info FLW 982 "ECO detailed route left $route_drc violations"
 
 # The router can end its passes on a mark that it only moves about: top
 # repair run 3 still held one M2 spacing mark in its 51st pass. The signal
-# nets named at each mark lose their wires and are routed again, in at most
-# one more run of the router. Fixed clock wires stay as they are.
-set route_drc [reroute_marked_nets $block $drc_report $route_args $fixed_clock_nets 1]
+# nets named at each mark lose their wires and are routed again, with the
+# marked tracks closed, in at most two more runs of the router. Fixed clock
+# wires stay as they are.
+set route_drc [reroute_marked_nets $block $drc_report $route_args $fixed_clock_nets 2]
 remove_keepouts $keepouts
 foreach net $fixed_clock_nets {
   set_wire_type $net ROUTED

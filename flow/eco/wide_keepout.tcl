@@ -93,6 +93,71 @@ proc add_wide_keepouts { block } {
   return $obstructions
 }
 
+# The slice's abstract draws its obstruction to the outline on M1 to M4 and
+# M6, and stops it 0.54 um inside on M5 and M7, where the slice has pins. The
+# top's router then runs M5 wires on the track just outside the slice's west
+# and east edges, and a jog onto such a track puts the M4 end of its via
+# 0.013 um from the M4 obstruction: top run 10 held that mark on net10038
+# beside u_slice0 through its last 50 passes, the router only moving it up
+# and down the edge. Before such a route, each edge of a block along which a
+# layer's tracks run, and where the partition's obstruction on that layer stops
+# inside the outline, gets an obstruction on that layer outside the edge,
+# two of the layer's pitches wide, so that no wire runs on the two tracks
+# nearest it. Returns the obstructions made.
+proc add_block_edge_keepouts { block master_names } {
+  set tech [[$block getDataBase] getTech]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getName] ni $master_names } {
+      continue
+    }
+    if { [$inst getOrient] != "R0" } {
+      utl::error FLW 999 "[$inst getName] stands in [$inst getOrient], and edge keep-outs are drawn for R0 only"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    # The extent of the master's obstruction on each layer, placed
+    set reach [dict create]
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+        continue
+      }
+      set rect [list [expr { $x1 + [$obstruction xMin] }] [expr { $y1 + [$obstruction yMin] }] \
+                     [expr { $x1 + [$obstruction xMax] }] [expr { $y1 + [$obstruction yMax] }]]
+      set name [$layer getName]
+      if { [dict exists $reach $name] } {
+        lassign [dict get $reach $name] a b c d
+        lassign $rect e f g h
+        set rect [list [expr { min($a, $e) }] [expr { min($b, $f) }] [expr { max($c, $g) }] [expr { max($d, $h) }]]
+      }
+      dict set reach $name $rect
+    }
+    dict for {name extent} $reach {
+      lassign $extent ox1 oy1 ox2 oy2
+      set layer [$tech findLayer $name]
+      set band [expr { 2 * [$layer getPitch] }]
+      if { [$layer getDirection] == "VERTICAL" } {
+        if { $ox1 > $x1 } {
+          lappend obstructions [odb::dbObstruction_create $block $layer [expr { $x1 - $band }] $y1 $x1 $y2]
+        }
+        if { $ox2 < $x2 } {
+          lappend obstructions [odb::dbObstruction_create $block $layer $x2 $y1 [expr { $x2 + $band }] $y2]
+        }
+      } else {
+        if { $oy1 > $y1 } {
+          lappend obstructions [odb::dbObstruction_create $block $layer $x1 [expr { $y1 - $band }] $x2 $y1]
+        }
+        if { $oy2 < $y2 } {
+          lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y2 $x2 [expr { $y2 + $band }]]
+        }
+      }
+    }
+  }
+  return $obstructions
+}
+
 proc remove_keepouts { obstructions } {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
