@@ -17,6 +17,7 @@ all: test
 include flow/flow.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/top_repair2.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk
