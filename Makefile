@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/top_repair2.mk
+include flow/top_port_clock.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk
