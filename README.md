@@ -170,7 +170,9 @@ between slices, and no banned cell after the ECO.
 | `make scan-sim`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
 | `make memory-clock-check LEVEL=...` | each memory clock pin's arrival against its registers, with their slacks |
 | `make kit-update` | writes the updated kit files (banned cells, layer RC, extraction rules) into `build/kit_update` and checks them |
-| `make top-repair-final` | the post-route repair of the routed top with the installed kit (tie cells split, slew at a 20% margin with buffers from `BUFx4` up, setup by sizing, hold to 12 ps; clock wires held fixed and new wires kept off the wide trunk while routing; the stage fails on an open load), written to GDS in `build/tracery_dwc_repair`; this is the frozen top that sign-off, the hand-off and the top ECO take |
+| `make top-repair-final` | the post-route repair of the routed top with the installed kit (tie cells split, slew at a 20% margin with buffers from `BUFx4` up, setup by sizing, hold to 12 ps; clock wires held fixed and new wires kept off the wide trunk while routing; the stage fails on an open load), written to GDS in `build/tracery_dwc_repair` |
+| `make top-repair2-final` | a second round of the same repair on that routed database, in `build/tracery_dwc_repair2` |
+| `make top-port-clock-final` | the same repair once more, led by a step that delays the clock of each port register of `clk` more than 40 ps before the port registers' mean, in `build/tracery_dwc_port_clock`; this is the frozen top that sign-off, the hand-off and the top ECO take |
 | `make slice-eco-final`, `make top-eco-final` | the kit-update ECO of each frozen routed level; `make slice-eco-views` writes the ECO slice's views |
 | `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, SDC and sign-off reports of every level into `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
