@@ -430,7 +430,11 @@ The abstract LEF comes from ``write_abstract_lef -bloat_occupied_layers``,
 which blocks every layer that the slice uses apart from its pins, up to
 0.54 um inside the outline. On M1 to M4 and M6, which hold no slice pin, the
 obstruction is then drawn to the outline, so that no wire of the top runs
-along the slice's edge inside it. The Liberty views come from ``write_timing_model``, one openroad session for
+along the slice's edge inside it. On M5 and M7, where the slice has pins
+and straps, the top's post-route repairs close the two routing tracks just
+outside each slice's west and east edges while they route, since a jog
+from such a track onto the slice's M4 obstruction broke the spacing rule
+(top run 11). The Liberty views come from ``write_timing_model``, one openroad session for
 each corner, because with several corners loaded every view gets the slow
 clock-to-output. Each session times the slice with its clock tree propagated
 and its extracted parasitics, under the slice's functional SDC read as a
