@@ -17,7 +17,7 @@ MEMORY_CLOCK_SUFFIX  ?=
 # The frozen top is its repaired database (flow/eco.mk).
 MEMORY_CLOCK_BUILD := $(LEVEL)$(MEMORY_CLOCK_SUFFIX)
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc)
-MEMORY_CLOCK_BUILD := tracery_dwc_repair2
+MEMORY_CLOCK_BUILD := tracery_dwc_port_clock
 endif
 MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(MEMORY_CLOCK_BUILD)/results/asap7/$(LEVEL)/base
 MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock$(MEMORY_CLOCK_SUFFIX)/$(LEVEL)
