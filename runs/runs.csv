@@ -57,3 +57,4 @@ slice_eco_r08_clean_build,dwc_slice,kit-update ECO signoff (routed; SIGNOFF PASS
 top_r12_clean_build,tracery_dwc,routed (2 router marks at u_slice0's west edge as top run 11; repair's extraction; not judged),0.012,0.000,-0.0148,0,2 router marks,n/a,n/a,337b21b
 top_repair_r06,tracery_dwc,post-route repair (routed; 0 router violations; own extraction: 1 setup miss at SS and 1 slew pin as top repair run 5; not judged),-0.018,-0.018,0.0072,0,0,n/a,n/a,337b21b
 top_repair2_r02,tracery_dwc,post-route repair round 2 (routed; 0 router violations; own extraction as round 2 run 1),0.0175,0.000,0.012,0,0,n/a,n/a,337b21b
+top_port_clock_r01,tracery_dwc,port-clock stage (routed; 0 router violations; own extraction; sign-off in README),0.0137,0.000,0.012,0,0,n/a,n/a,337b21b

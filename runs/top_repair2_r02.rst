@@ -34,4 +34,6 @@ router violations              0         0
 
 It added 37 cells, resized 4, moved 1 and rerouted 83 nets, with 0 route
 DRC. Its database is the start of the port-clock stage (top port-clock run
-1), and was judged by the sign-off command as well (below, where recorded).
+1). The sign-off command, run on it without recording, failed only the port
+skew of one register at SS and TT, as on run 1; its DRC deck was stopped
+unfinished. Top port-clock run 1 gives the figures.
