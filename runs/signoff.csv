@@ -35,17 +35,17 @@ tracery_dwc,bench_frame_cycles,1174
 tracery_dwc,bench_frame_period,3454
 tracery_dwc,bench_readout_cycles,2301
 tracery_dwc,bench_requantizers,1
-tracery_dwc,cell_area_um2,2993.01
+tracery_dwc,cell_area_um2,3006.73
 tracery_dwc,core_area_um2,91778.4
 tracery_dwc,die_area_um2,92567
 tracery_dwc,excepted_endpoints,344
 tracery_dwc,exceptions,16
-tracery_dwc,hold_slack_ns,0.004896
+tracery_dwc,hold_slack_ns,0.01202
 tracery_dwc,max_delays_ns,1
 tracery_dwc,period_ns,1
-tracery_dwc,power_mw,170.723
+tracery_dwc,power_mw,170.724
 tracery_dwc,readout_cycle_product,2301
-tracery_dwc,setup_slack_ns,0.018061
+tracery_dwc,setup_slack_ns,0.014585
 tracery_dwc,synth_cells,14839
 tracery_dwc,timed_endpoints,17156
-tracery_dwc,wire_length_um,271846
+tracery_dwc,wire_length_um,272886

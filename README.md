@@ -11,7 +11,7 @@ top `tracery_dwc` with four hardened copies of the partition `dwc_slice`
 
 ![Routed top: the four slices along the south edge with empty channels between them, the reference memories in the west column and the band along the north edge](doc/img/top_routed.png)
 
-The picture is the routed top of top repair run 4, the routing view that
+The picture is the routed top of top port-clock run 1, the routing view that
 the flow's final report draws, reduced to 900 pixels and 64 colors with
 ImageMagick's `convert`. The four slices stand along the south edge with no
 cell rows in the channels between them, the reference memories in the west
@@ -21,46 +21,60 @@ run 6 in `doc/img/top_ir_drop.png`.
 
 ## Status
 
-The design is **not signed off** as a whole: the top has one routing mark
-open, and the top's ECO has not been judged.
+The frozen design is **signed off** at both levels: the sign-off command
+gave SIGNOFF PASS on `dwc_slice` (slice run 12) and on `tracery_dwc` (top
+port-clock run 1), from a clean build of commit 337b21b on a replaced
+machine with an empty build folder. The slice's kit-update ECO is signed
+off too (slice ECO run 8). The top's kit-update ECO (top ECO run 3) was in
+its route at this writing and is **not judged**, so release 1.0 is not
+made. Of the project's own checks on the frozen top, the clock report
+fails: skew across the hierarchy is 231.3 ps at SS and 159.7 ps at FF
+against 100 ps, and the latest register sees `clk` at 594.9 ps at SS,
+within 600 ps but 24.9 ps over the 570 ps kept for the kit update. The
+earliest register, `g_link[1].u_link/cfg_rdata[22]`, sits on the leaf
+`clknet_leaf_2_clock_top_root_net`, which the tree builder put on the
+slices' branch of the tree (three buffers below the root, beside the
+buffer that feeds the slices' clock) instead of on the register tree (seven
+buffers below it), so it sees `clk` at 344.7 ps. The next step is a check
+after the tree stage that fails on a register on that branch, with the
+register moved to the nearest register leaf, or on the routed top the
+port-clock step extended to every register of the hierarchy. Every other
+check of the project passes on it.
 
-- **Slice, frozen (slice run 10).** SIGNOFF PASS, with setup +1.0 ps at SS
-  and hold +7.2 ps at FF. Run 10 rebuilt the slice from the committed files
-  on a replaced machine with an empty build folder, and repeated every
-  figure of slice runs 8 and 9.
-- **Slice, kit-update ECO (slice ECO run 6).** SIGNOFF PASS, with setup
-  +2.81 ps at SS (the frozen database under the updated kit -2.3 ps) and
-  hold +7.97 ps at FF. The ECO delays the clocks of four capturing
-  registers by one buffer each, resizes eight cells and holds every
-  unchanged clock wire fixed through its route, with 0 route DRC. Its
-  figures are those of slice ECO run 5.
-- **Top, frozen (top run 9 and top repair run 4).** Top run 9 rebuilt the
-  routed top of top run 8 on slice run 10. The post-route repair
-  (`make top-repair-final`) gives far loads of shared tie cells their own
-  ties, mends slew with the scan inputs' case analysis lifted and buffers
-  from `BUFx4` up, repairs hold to a 12 ps margin, and routes incrementally
-  with every clock wire fixed and keep-outs beside the wide trunk. On top
-  repair run 4 the sign-off command gave **SIGNOFF OPEN**: 28 checks pass,
-  with setup +18.1 ps at SS, hold +4.9 ps at FF, no pin over the slew limit,
-  DRC and LVS clean, IR drop 1.41% VDD and 1.32% VSS, and the clock checks.
-  The open item is one M2 spacing mark between `net4920` and `u_slice0`,
-  where the router runs a wire inside the 0.54 um strip that the slice's
-  abstract leaves unobstructed at its edge. Flat timing of the hierarchy,
-  insertion and skew, the stream port targets, the memory clock pins, SLVT
-  share, channels, the scan shift of 88 chains and the four-state reset
-  check all pass on it.
-  - Top repair runs 1 to 3 each left one class of miss: an open trunk net,
-    24 M6 and M7 marks at the wide trunk with 3 slew misses on `BUFx2`
-    buffers, and a run that died with the machine.
-  - The next attempt draws the slice's obstruction to its outline on every
-    layer that holds no slice pin (commit e1a70ab). It rebuilds the top from
-    its views and was not finished at this writing.
-- **Top, kit-update ECO.** Not judged. The ECO started from top repair run
-  4 read setup -2.4 ps at SS and hold +4.1 ps at FF on the updated kit before
-  its repair. It was stopped in its route, which held the same mark, once
-  the start had to change.
-- **Release 1.0** is not made: it waits for both levels to sign off, frozen
-  and ECO, from one clean `make signoff`.
+- **Slice, frozen (slice run 12).** SIGNOFF PASS, 28 checks: setup +0.97 ps
+  at SS, hold +7.24 ps at FF and +10.19 ps at SS, IR drop 0.134% VDD and
+  0.138% VSS, 38.96 mW, DRC 0, LVS pass. Every figure equals slice runs 9
+  to 11.
+- **Slice, kit-update ECO (slice ECO run 8).** SIGNOFF PASS, 29 checks:
+  setup +2.81 ps at SS (the frozen database under the updated kit -2.3 ps
+  on the ECO's extraction), hold +7.97 ps at FF, 39.08 mW. The ECO delays
+  the clocks of four capturing registers by one buffer each, resizes eight
+  cells and reroutes 46 nets with every other clock wire fixed.
+- **Top, frozen (top run 12, top repair run 6, top repair round 2 run 2,
+  top port-clock run 1).** SIGNOFF PASS, 29 checks: setup +14.6 ps at SS,
+  hold +12.0 ps at FF and +29.1 ps at SS in both modes, 0 pins over the
+  slew limit (worst 0.289 ns at SS), IR drop 1.41% VDD and 1.32% VSS,
+  170.7 mW, DRC deck (258 rules) 0, 0 router violations, LVS pass, clock
+  slew 56.6 ps at TT, port skew 26.0 ps at SS. The routed top of top run
+  12 goes through three scripted post-route stages, each an incremental
+  route with every clock wire fixed and keep-outs beside the wide trunk
+  and the slice edges:
+  - top repair run 6 mends 13 slew pins and the hold misses at FF (-14.8 ps
+    before) and takes the two router marks of the top's route at
+    `u_slice0`'s west edge away, with 0 violations left;
+  - top repair round 2 run 2 mends the setup miss that round 1's hold
+    buffers left at `u_encoder/count_word[7]` (-17.6 ps) and its last slew
+    pin, by sizing;
+  - top port-clock run 1 delays the clock of the one port register that
+    was 69.0 ps before the port registers' mean at SS (the end of scan
+    chain 8) through three `BUFx2` cells, which was the only miss of the
+    sign-off command on round 2's database.
+- **Top, kit-update ECO (top ECO run 3).** Not judged. On the frozen top
+  under the updated kit, before its repair, the ECO's extraction reads
+  setup -23.6 ps at SS (TNS -53.7 ps), hold +9.6 ps at FF and no slew miss.
+  Its route was converging (17 violations after its fourth pass) when this
+  status was written.
+- **Release 1.0** is not made: it waits for the top's ECO to sign off.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -71,44 +85,44 @@ run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,551 with `REQUANT_COUNT` 1 | slice sign-off runs 8 and 9 |
+| Slice cells, first synthesis | about 28,000 (ceiling 56,000) | 26,551 with `REQUANT_COUNT` 1 | slice sign-off runs 8, 9 and 12 |
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
 | Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 22 of 22 at each level | slice run 8, top run 6 |
-| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | `signoff run --only coverage` on a9f86d7 |
-| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | `signoff run --only mutants`, top on b5b4948, slice on a9f86d7 |
-| Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 to 10 |
-| Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off runs 8 and 9 |
+| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
+| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
+| Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
+| Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off runs 8, 9 and 12 |
 | Slice memory clock pins | within 60 ps of their registers, no negative slack | 14 to 40 ps before the earliest register; read-out setup +1.0 ps | `make memory-clock-check`, slice run 8 |
-| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off runs 8 to 10 |
-| Slice IR drop | 0.4% per rail | 0.134% VDD, 0.138% VSS | slice sign-off runs 8 to 10 |
-| Slice power | recorded | 39.0 mW | slice sign-off runs 8 to 10 |
-| Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice runs 8 and 10 |
-| Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice runs 8 and 10 |
-| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, slice run 10 and top repair run 4 |
-| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top repair run 4 |
+| Slice DRC, LVS, routing | clean | 0, pass, 0 router markers | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
+| Slice IR drop | 0.4% per rail | 0.134% VDD, 0.138% VSS | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
+| Slice power | recorded | 39.0 mW | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
+| Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice runs 8, 10 and 12 |
+| Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice runs 8, 10 and 12 |
+| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, slice run 12 and top port-clock run 1 (commit 337b21b) |
+| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top port-clock run 1 (commit 337b21b) |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
-| Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top repair run 4 |
-| Top setup and hold, routed | no negative slack | setup +18.1 ps at SS; hold +30.3 ps at SS, +4.9 ps at FF, both modes (top run 8: +2.1, +23.7, +2.4 ps) | top sign-off on top repair run 4 |
-| Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +4.9 ps at FF; shift: hold +4.9 ps at FF; all four pass (top run 8: hold -3.7 ps at func FF and -5.0 ps at shift FF on `in_data[17]`) | `scripts/flat_sta.tcl`, top repair run 4 |
-| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 575.3 ps at SS (5.3 ps over the 570 reserve), 386.6 ps at FF | `scripts/clock_report.tcl`, top repair run 4 |
-| Skew across the hierarchy | at most 100 ps | 90.8 ps at SS, 75.7 ps at FF | `scripts/clock_report.tcl`, top repair run 4 |
-| Slice's own insertion | at most 300 ps | 252.1 to 252.8 ps at SS; slice pins 293.5 to 303.6 ps | `scripts/clock_report.tcl`, top repair run 4 |
-| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 527.4 and 516.9 ps, FF 348.2 and 341.1 ps; farthest 35.9 ps from its group's mean at SS | `scripts/clock_report.tcl`, top repair run 4 |
-| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.8 ps, 37.4 ps at SS | top sign-off on top repair run 4 |
-| Top signal slew | at most 0.32 ns at SS | 0 pins over, worst 0.277 ns on `u_encoder/_5589_/B` (18 in top run 8, 3 in top repair run 2) | top sign-off on top repair run 4 |
-| Top DRC, LVS, routing | clean | DRC deck (258 rules) and LVS pass; 1 M2 routing mark, `net4920` beside `u_slice0` (open; top repair run 2: 24 M6 and M7 marks at the trunk) | top sign-off on top repair run 4 |
-| Top IR drop | 2.1% per rail | 1.41% VDD, 1.32% VSS | top sign-off on top repair run 4 |
-| Top power | recorded | 170.7 mW | top sign-off on top repair run 4 |
-| Top SLVT share | at most 25%, no SLVT state cell | 14.0%, none | `scripts/check_slvt.py`, top repair run 4 |
+| Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top port-clock run 1 |
+| Top setup and hold, routed | no negative slack | setup +14.6 ps at SS (shift +501 ps); hold +29.1 ps at SS, +12.0 ps at FF, both modes | top sign-off on top port-clock run 1 (commit 337b21b) |
+| Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +3.0 ps at FF, +29.1 ps at SS; shift: hold +1.9 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl`, top port-clock run 1 (commit 337b21b) |
+| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 594.9 ps at SS (**24.9 ps over the 570 reserve**), 400.9 ps at FF, on `g_link[1].u_link/slice_cmd_delta[28]` | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 575.3 ps) |
+| Skew across the hierarchy | at most 100 ps | **231.3 ps at SS, 159.7 ps at FF: fails**. One register, `g_link[1].u_link/cfg_rdata[22]`, hangs on the slices' branch of the tree at 344.7 ps at SS | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 90.8 and 75.7 ps) |
+| Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 288.0 to 301.2 ps | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
+| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.7 and 515.1 ps, FF 351.1 and 339.1 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
+| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.6 ps; port skew 26.0 ps at SS, 23.1 ps at TT, 22.4 ps at FF (69.0 ps at SS on top repair round 2) | top sign-off on top port-clock run 1 |
+| Top signal slew | at most 0.32 ns at SS | 0 pins over, worst 0.289 ns on `g_link[1].u_link/_253_/Y` | top sign-off on top port-clock run 1 |
+| Top DRC, LVS, routing | clean | DRC deck (258 rules) 0, LVS pass, 0 router violations (top runs 11 and 12 left 2 marks at `u_slice0`, taken by the post-route repair) | top sign-off on top port-clock run 1 |
+| Top IR drop | 2.1% per rail | 1.41% VDD, 1.32% VSS, worst at `u_slice3` | top sign-off on top port-clock run 1 |
+| Top power | recorded | 170.7 mW | top sign-off on top port-clock run 1 |
+| Top SLVT share | at most 25%, no SLVT state cell | 14.2%, none | `scripts/check_slvt.py`, top port-clock run 1 |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
-| Slice ECO, setup at SS | no negative slack | +2.81 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +7.97 ps at FF; SIGNOFF PASS | slice ECO runs 5 and 6, `signoff run signoff/dwc_slice_eco.toml` |
-| Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass, 0 opens, 0 routing markers; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO runs 5 and 6, `signoff run signoff/dwc_slice_eco.toml` |
-| Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 and 6 |
-| Top memory clock pins | within 60 ps of their registers, no negative slack | 1.0 to 12.4 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.3 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top repair run 4 |
+| Slice ECO, setup at SS | no negative slack | +2.81 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +7.97 ps at FF; SIGNOFF PASS | slice ECO runs 5 to 8 (run 8 at commit 337b21b), `signoff run signoff/dwc_slice_eco.toml` |
+| Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass, 0 opens, 0 routing markers; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO runs 5 to 8 (run 8 at commit 337b21b), `signoff run signoff/dwc_slice_eco.toml` |
+| Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
+| Top memory clock pins | within 60 ps of their registers, no negative slack | 10.8 to 21.7 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top port-clock run 1 (commit 337b21b) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
-| Top ECO | no negative slack under the updated kit | top repair run 4 under the updated kit, before repair: setup -2.4 ps at SS, hold +4.1 ps at FF, no slew miss; stopped in its route and not judged (top ECO run 1 on top run 6: -13.2 to +16.2 ps at SS on its own extraction) | top ECO run 2 |
+| Top ECO | no negative slack under the updated kit | the frozen top under the updated kit, before repair: setup -23.6 ps at SS (TNS -53.7 ps), hold +9.6 ps at FF, no slew miss; in its route at this writing, not judged | top ECO run 3 |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
 so no bench run can catch them. An inverted bit of one bank's registered
