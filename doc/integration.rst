@@ -237,8 +237,8 @@ buffers that top port-clock run 1 adds to one port register's clock. TT is
 not part of the script's corners, and the ECO top has not been judged. The
 skew fails the 100 ps target at both corners, and the latest register is
 24.9 ps over the 570 ps reserve at SS: the earliest register,
-``g_link[1].u_link/cfg_rdata[22]``, hangs on the slices' branch of the tree
-(section 10).
+``g_link[1].u_link/cfg_rdata[22]``, hangs on the branch of the tree that
+feeds the clock gates (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ Item                        Status
 ==========================  ==================================================
 Skew across the hierarchy   231.3 ps at SS and 159.7 ps at FF against 100 ps:
                             ``g_link[1].u_link/cfg_rdata[22]`` is clocked
-                            from the slices' branch of the tree at 344.7 ps
+                            from the clock gates' branch at 344.7 ps
                             at SS (top port-clock run 1)
 Insertion reserve           594.9 ps at SS, within 600 ps and 24.9 ps over
                             the 570 ps kept for the kit update (top

@@ -126,13 +126,14 @@ shift FF.
 The earliest register's clock runs from the corner pin through the trunk to
 ``clock_top_root``, then through ``clkbuf_0_clock_top_root_net``,
 ``clkbuf_1_1_0_clock_top_root_net`` and ``clkbuf_leaf_2_clock_top_root_net``,
-whose net drives only that register and ``wire5362``, the buffer in front
-of the slices' clock. The register tree hangs from the same root net
-through ``clkbuf_regs_0_`` and six more levels to the latest register. The
-tree builder thus put this one register on the slices' branch. Top repair
+whose net drives only that register and ``wire5362``, a buffer that feeds
+the clocks of two clock gates (``u_queue/g_slot[3].u_slot_gate`` and
+``g_link[1].u_link/u_cfg_gate``). The register tree hangs from the same root
+net through ``clkbuf_regs_0_`` and six more levels to the latest register.
+This one register thus sits on the clock gates' branch. Top repair
 run 4 (top run 9, before the slice's obstruction was drawn to its outline)
 measured 90.8 ps of skew; the clock report was not run on top runs 10 to 12
 before this run. Not yet done: a check after the tree stage that fails when
-a register sits on the slices' branch, and the move of that register to the
+a register sits on the clock gates' branch, and the move of that register to the
 nearest register leaf, or, on the routed top, the port-clock step extended
 to every register of the hierarchy.

@@ -32,13 +32,14 @@ fails: skew across the hierarchy is 231.3 ps at SS and 159.7 ps at FF
 against 100 ps, and the latest register sees `clk` at 594.9 ps at SS,
 within 600 ps but 24.9 ps over the 570 ps kept for the kit update. The
 earliest register, `g_link[1].u_link/cfg_rdata[22]`, sits on the leaf
-`clknet_leaf_2_clock_top_root_net`, which the tree builder put on the
-slices' branch of the tree (three buffers below the root, beside the
-buffer that feeds the slices' clock) instead of on the register tree (seven
-buffers below it), so it sees `clk` at 344.7 ps. The next step is a check
-after the tree stage that fails on a register on that branch, with the
-register moved to the nearest register leaf, or on the routed top the
-port-clock step extended to every register of the hierarchy. Every other
+`clknet_leaf_2_clock_top_root_net`, three buffers below the tree's root,
+beside the buffer `wire5362` that feeds two clock gates (`u_queue` slot 3
+and `g_link[1]`'s configuration gate), instead of on the register tree
+(seven buffers below the root), so it sees `clk` at 344.7 ps. The next step
+is a check after the tree stage that fails on a register on the clock
+gates' branch, with the register moved to the nearest register leaf, or on
+the routed top the port-clock step extended to every register of the
+hierarchy. Every other
 check of the project passes on it.
 
 - **Slice, frozen (slice run 12).** SIGNOFF PASS, 28 checks: setup +0.97 ps
@@ -107,7 +108,7 @@ run that measured it.
 | Top setup and hold, routed | no negative slack | setup +14.6 ps at SS (shift +501 ps); hold +29.1 ps at SS, +12.0 ps at FF, both modes | top sign-off on top port-clock run 1 (commit 337b21b) |
 | Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +3.0 ps at FF, +29.1 ps at SS; shift: hold +1.9 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl`, top port-clock run 1 (commit 337b21b) |
 | Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 594.9 ps at SS (**24.9 ps over the 570 reserve**), 400.9 ps at FF, on `g_link[1].u_link/slice_cmd_delta[28]` | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 575.3 ps) |
-| Skew across the hierarchy | at most 100 ps | **231.3 ps at SS, 159.7 ps at FF: fails**. One register, `g_link[1].u_link/cfg_rdata[22]`, hangs on the slices' branch of the tree at 344.7 ps at SS | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 90.8 and 75.7 ps) |
+| Skew across the hierarchy | at most 100 ps | **231.3 ps at SS, 159.7 ps at FF: fails**. One register, `g_link[1].u_link/cfg_rdata[22]`, hangs on the clock gates' branch of the tree at 344.7 ps at SS | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 90.8 and 75.7 ps) |
 | Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 288.0 to 301.2 ps | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
 | Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.7 and 515.1 ps, FF 351.1 and 339.1 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
 | Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.6 ps; port skew 26.0 ps at SS, 23.1 ps at TT, 22.4 ps at FF (69.0 ps at SS on top repair round 2) | top sign-off on top port-clock run 1 |
