@@ -348,8 +348,8 @@ Insertion reserve           594.9 ps at SS, within 600 ps and 24.9 ps over
                             port-clock run 1)
 Stream port registers       the output group's farthest register is 50.0 ps
                             from its mean at SS, at the limit
-Top ECO                     in its route at this release's writing, not
-                            judged
+Top ECO                     setup -0.137 ps at SS, 1 slew pin, clock slew
+                            60.3 ps at TT (top ECO run 3); signoff/pending
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

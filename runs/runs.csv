@@ -58,4 +58,4 @@ top_r12_clean_build,tracery_dwc,routed (2 router marks at u_slice0's west edge a
 top_repair_r06,tracery_dwc,post-route repair (routed; 0 router violations; own extraction: 1 setup miss at SS and 1 slew pin as top repair run 5; not judged),-0.018,-0.018,0.0072,0,0,n/a,n/a,337b21b
 top_repair2_r02,tracery_dwc,post-route repair round 2 (routed; 0 router violations; own extraction as round 2 run 1),0.0175,0.000,0.012,0,0,n/a,n/a,337b21b
 top_port_clock_r01,tracery_dwc,port-clock stage (routed; 0 router violations; own extraction; sign-off in README),0.0137,0.000,0.012,0,0,n/a,n/a,337b21b
-top_eco_r03,tracery_dwc,kit-update ECO (routed; 0 router violations; own extraction: setup -0.1 ps SS and 1 slew pin),-0.0001,-0.0001,0.009,0,0,n/a,n/a,337b21b
+top_eco_r03,tracery_dwc,kit-update ECO signoff (routed; SIGNOFF FAIL: setup -0.137 ps SS; 1 slew pin; clock slew 60.3 ps TT; IR not run),-0.000137,-0.000137,0.009,0,0,3009.7,n/a,337b21b

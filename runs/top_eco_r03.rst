@@ -44,6 +44,32 @@ with 386 clock nets fixed, and 0 route DRC after the detailed route went
 from 943 violations after its first pass to 0.
 
 The stage's own extraction after the route reads -0.1 ps at SS and one pin
-over the slew limit, so the ECO is not closed on its own figures. The sign-off
-command's reading of it is recorded in the README where it ended before this
-record's commit.
+over the slew limit, so the ECO is not closed on its own figures.
+
+3. Sign-off
+===========
+
+``signoff run signoff/tracery_dwc_eco.toml -j 12 --record`` took 24 minutes
+and gave SIGNOFF FAIL: 26 checks passed (frozen among them: outline, pins,
+pin order, ports and logic as frozen; LVS, DRC deck of 258 rules, routing,
+bench, gatesim, mutants, coverage, power 171.3 mW), and four failed:
+
+.. code-block:: text
+
+   fail setup/func/SS -0.000137 ns, u_regfile/u_core_registers/command_word[0]$_DFFE_PP_/QN
+        to u_regfile/u_core_registers/answer_rdata[2]$_DFFE_PP_/D; 1 of 8290 endpoints
+   fail slew/func/SS 1 pins over; worst wire5287/A 0.4012 ns (at most 0.32), likewise at TT and FF
+   fail clocks slew/func/TT 60.272 ps (at most 60), g_link[0].u_link/result_data[26]$_DFF_P_/CLK;
+        4 of 3758 pins over
+   error drop/VDD power.sources: ['M9', 38.04, 21.568] lies on no wire of VDD
+
+Hold passed at +9.0 ps at FF and +29.0 ps at SS. The IR check could not
+run: the ECO configuration still gave the bump feed points of the top's
+earlier grid, which ``scripts/bump_sources.py`` had written before the grid
+got its added M9 straps, and the frozen configuration had been regenerated
+since. The ECO configuration now carries the frozen one's points (the same
+bumps on the same grid), and the IR check was run alone on it (below, where
+it ended before this record's commit). The other three misses are listed in
+``signoff/pending``; a second ECO round aimed at them (a clock leaf buffer
+resized for the clock slew, the net into ``wire5287`` buffered, the
+``answer_rdata[2]`` path sized) was not run.

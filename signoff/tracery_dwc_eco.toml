@@ -207,5 +207,5 @@ reason = "held by the core while the acknowledge is up, taken when the synchroni
 # along each M9 strap where it runs under a 16 um bump of its rail.
 [power]
 # 10 x 5 bumps at 40 um, first at (35.136, 27.568) um, 25 VDD and 25 VSS
-sources.VDD = [["M9", 38.040, 21.568], ["M9", 38.040, 25.568], ["M9", 38.040, 29.568], ["M9", 38.040, 33.568], ["M9", 28.040, 21.568], ["M9", 28.040, 25.568], ["M9", 28.040, 29.568], ["M9", 28.040, 33.568], ["M9", 118.040, 21.568], ["M9", 118.040, 25.568], ["M9", 118.040, 29.568], ["M9", 118.040, 33.568], ["M9", 108.040, 21.568], ["M9", 108.040, 25.568], ["M9", 108.040, 29.568], ["M9", 108.040, 33.568], ["M9", 198.040, 21.568], ["M9", 198.040, 25.568], ["M9", 198.040, 29.568], ["M9", 198.040, 33.568], ["M9", 188.040, 21.568], ["M9", 188.040, 25.568], ["M9", 188.040, 29.568], ["M9", 188.040, 33.568], ["M9", 278.040, 21.568], ["M9", 278.040, 25.568], ["M9", 278.040, 29.568], ["M9", 278.040, 33.568], ["M9", 268.040, 21.568], ["M9", 268.040, 25.568], ["M9", 268.040, 29.568], ["M9", 268.040, 33.568], ["M9", 358.040, 21.568], ["M9", 358.040, 25.568], ["M9", 358.040, 29.568], ["M9", 358.040, 33.568], ["M9", 348.040, 21.568], ["M9", 348.040, 25.568], ["M9", 348.040, 29.568], ["M9", 348.040, 33.568], ["M9", 78.040, 61.568], ["M9", 78.040, 65.568], ["M9", 78.040, 69.568], ["M9", 78.040, 73.568], ["M9", 68.040, 61.568], ["M9", 68.040, 65.568], ["M9", 68.040, 69.568], ["M9", 68.040, 73.568], ["M9", 158.040, 61.568], ["M9", 158.040, 65.568], ["M9", 158.040, 69.568], ["M9", 158.040, 73.568], ["M9", 148.040, 61.568], ["M9", 148.040, 65.568], ["M9", 148.040, 69.568], ["M9", 148.040, 73.568], ["M9", 238.040, 61.568], ["M9", 238.040, 65.568], ["M9", 238.040, 69.568], ["M9", 238.040, 73.568], ["M9", 228.040, 61.568], ["M9", 228.040, 65.568], ["M9", 228.040, 69.568], ["M9", 228.040, 73.568], ["M9", 318.040, 61.568], ["M9", 318.040, 65.568], ["M9", 318.040, 69.568], ["M9", 318.040, 73.568], ["M9", 308.040, 61.568], ["M9", 308.040, 65.568], ["M9", 308.040, 69.568], ["M9", 308.040, 73.568], ["M9", 398.040, 61.568], ["M9", 398.040, 65.568], ["M9", 398.040, 69.568], ["M9", 398.040, 73.568], ["M9", 388.040, 61.568], ["M9", 388.040, 65.568], ["M9", 388.040, 69.568], ["M9", 388.040, 73.568], ["M9", 38.040, 101.568], ["M9", 38.040, 105.568], ["M9", 38.040, 109.568], ["M9", 38.040, 113.568], ["M9", 28.040, 101.568], ["M9", 28.040, 105.568], ["M9", 28.040, 109.568], ["M9", 28.040, 113.568], ["M9", 118.040, 101.568], ["M9", 118.040, 105.568], ["M9", 118.040, 109.568], ["M9", 118.040, 113.568], ["M9", 108.040, 101.568], ["M9", 108.040, 105.568], ["M9", 108.040, 109.568], ["M9", 108.040, 113.568], ["M9", 198.040, 101.568], ["M9", 198.040, 105.568], ["M9", 198.040, 109.568], ["M9", 198.040, 113.568], ["M9", 188.040, 101.568], ["M9", 188.040, 105.568], ["M9", 188.040, 109.568], ["M9", 188.040, 113.568], ["M9", 278.040, 101.568], ["M9", 278.040, 105.568], ["M9", 278.040, 109.568], ["M9", 278.040, 113.568], ["M9", 268.040, 101.568], ["M9", 268.040, 105.568], ["M9", 268.040, 109.568], ["M9", 268.040, 113.568], ["M9", 358.040, 101.568], ["M9", 358.040, 105.568], ["M9", 358.040, 109.568], ["M9", 358.040, 113.568], ["M9", 348.040, 101.568], ["M9", 348.040, 105.568], ["M9", 348.040, 109.568], ["M9", 348.040, 113.568], ["M9", 78.040, 141.568], ["M9", 78.040, 145.568], ["M9", 78.040, 149.568], ["M9", 78.040, 153.568], ["M9", 68.040, 141.568], ["M9", 68.040, 145.568], ["M9", 68.040, 149.568], ["M9", 68.040, 153.568], ["M9", 158.040, 141.568], ["M9", 158.040, 145.568], ["M9", 158.040, 149.568], ["M9", 158.040, 153.568], ["M9", 148.040, 141.568], ["M9", 148.040, 145.568], ["M9", 148.040, 149.568], ["M9", 148.040, 153.568], ["M9", 238.040, 141.568], ["M9", 238.040, 145.568], ["M9", 238.040, 149.568], ["M9", 238.040, 153.568], ["M9", 228.040, 141.568], ["M9", 228.040, 145.568], ["M9", 228.040, 149.568], ["M9", 228.040, 153.568], ["M9", 318.040, 141.568], ["M9", 318.040, 145.568], ["M9", 318.040, 149.568], ["M9", 318.040, 153.568], ["M9", 308.040, 141.568], ["M9", 308.040, 145.568], ["M9", 308.040, 149.568], ["M9", 308.040, 153.568], ["M9", 398.040, 141.568], ["M9", 398.040, 145.568], ["M9", 398.040, 149.568], ["M9", 398.040, 153.568], ["M9", 388.040, 141.568], ["M9", 388.040, 145.568], ["M9", 388.040, 149.568], ["M9", 388.040, 153.568], ["M9", 38.040, 181.568], ["M9", 38.040, 185.568], ["M9", 38.040, 189.568], ["M9", 38.040, 193.568], ["M9", 28.040, 181.568], ["M9", 28.040, 185.568], ["M9", 28.040, 189.568], ["M9", 28.040, 193.568], ["M9", 118.040, 181.568], ["M9", 118.040, 185.568], ["M9", 118.040, 189.568], ["M9", 118.040, 193.568], ["M9", 108.040, 181.568], ["M9", 108.040, 185.568], ["M9", 108.040, 189.568], ["M9", 108.040, 193.568], ["M9", 198.040, 181.568], ["M9", 198.040, 185.568], ["M9", 198.040, 189.568], ["M9", 198.040, 193.568], ["M9", 188.040, 181.568], ["M9", 188.040, 185.568], ["M9", 188.040, 189.568], ["M9", 188.040, 193.568], ["M9", 278.040, 181.568], ["M9", 278.040, 185.568], ["M9", 278.040, 189.568], ["M9", 278.040, 193.568], ["M9", 268.040, 181.568], ["M9", 268.040, 185.568], ["M9", 268.040, 189.568], ["M9", 268.040, 193.568], ["M9", 358.040, 181.568], ["M9", 358.040, 185.568], ["M9", 358.040, 189.568], ["M9", 358.040, 193.568], ["M9", 348.040, 181.568], ["M9", 348.040, 185.568], ["M9", 348.040, 189.568], ["M9", 348.040, 193.568]]
-sources.VSS = [["M9", 82.688, 21.568], ["M9", 82.688, 25.568], ["M9", 82.688, 29.568], ["M9", 82.688, 33.568], ["M9", 73.040, 21.568], ["M9", 73.040, 25.568], ["M9", 73.040, 29.568], ["M9", 73.040, 33.568], ["M9", 162.688, 21.568], ["M9", 162.688, 25.568], ["M9", 162.688, 29.568], ["M9", 162.688, 33.568], ["M9", 153.040, 21.568], ["M9", 153.040, 25.568], ["M9", 153.040, 29.568], ["M9", 153.040, 33.568], ["M9", 242.688, 21.568], ["M9", 242.688, 25.568], ["M9", 242.688, 29.568], ["M9", 242.688, 33.568], ["M9", 233.040, 21.568], ["M9", 233.040, 25.568], ["M9", 233.040, 29.568], ["M9", 233.040, 33.568], ["M9", 322.688, 21.568], ["M9", 322.688, 25.568], ["M9", 322.688, 29.568], ["M9", 322.688, 33.568], ["M9", 313.040, 21.568], ["M9", 313.040, 25.568], ["M9", 313.040, 29.568], ["M9", 313.040, 33.568], ["M9", 402.688, 21.568], ["M9", 402.688, 25.568], ["M9", 402.688, 29.568], ["M9", 402.688, 33.568], ["M9", 393.040, 21.568], ["M9", 393.040, 25.568], ["M9", 393.040, 29.568], ["M9", 393.040, 33.568], ["M9", 42.688, 61.568], ["M9", 42.688, 65.568], ["M9", 42.688, 69.568], ["M9", 42.688, 73.568], ["M9", 33.040, 61.568], ["M9", 33.040, 65.568], ["M9", 33.040, 69.568], ["M9", 33.040, 73.568], ["M9", 122.688, 61.568], ["M9", 122.688, 65.568], ["M9", 122.688, 69.568], ["M9", 122.688, 73.568], ["M9", 113.040, 61.568], ["M9", 113.040, 65.568], ["M9", 113.040, 69.568], ["M9", 113.040, 73.568], ["M9", 202.688, 61.568], ["M9", 202.688, 65.568], ["M9", 202.688, 69.568], ["M9", 202.688, 73.568], ["M9", 193.040, 61.568], ["M9", 193.040, 65.568], ["M9", 193.040, 69.568], ["M9", 193.040, 73.568], ["M9", 282.688, 61.568], ["M9", 282.688, 65.568], ["M9", 282.688, 69.568], ["M9", 282.688, 73.568], ["M9", 273.040, 61.568], ["M9", 273.040, 65.568], ["M9", 273.040, 69.568], ["M9", 273.040, 73.568], ["M9", 362.688, 61.568], ["M9", 362.688, 65.568], ["M9", 362.688, 69.568], ["M9", 362.688, 73.568], ["M9", 353.040, 61.568], ["M9", 353.040, 65.568], ["M9", 353.040, 69.568], ["M9", 353.040, 73.568], ["M9", 82.688, 101.568], ["M9", 82.688, 105.568], ["M9", 82.688, 109.568], ["M9", 82.688, 113.568], ["M9", 73.040, 101.568], ["M9", 73.040, 105.568], ["M9", 73.040, 109.568], ["M9", 73.040, 113.568], ["M9", 162.688, 101.568], ["M9", 162.688, 105.568], ["M9", 162.688, 109.568], ["M9", 162.688, 113.568], ["M9", 153.040, 101.568], ["M9", 153.040, 105.568], ["M9", 153.040, 109.568], ["M9", 153.040, 113.568], ["M9", 242.688, 101.568], ["M9", 242.688, 105.568], ["M9", 242.688, 109.568], ["M9", 242.688, 113.568], ["M9", 233.040, 101.568], ["M9", 233.040, 105.568], ["M9", 233.040, 109.568], ["M9", 233.040, 113.568], ["M9", 322.688, 101.568], ["M9", 322.688, 105.568], ["M9", 322.688, 109.568], ["M9", 322.688, 113.568], ["M9", 313.040, 101.568], ["M9", 313.040, 105.568], ["M9", 313.040, 109.568], ["M9", 313.040, 113.568], ["M9", 402.688, 101.568], ["M9", 402.688, 105.568], ["M9", 402.688, 109.568], ["M9", 402.688, 113.568], ["M9", 393.040, 101.568], ["M9", 393.040, 105.568], ["M9", 393.040, 109.568], ["M9", 393.040, 113.568], ["M9", 42.688, 141.568], ["M9", 42.688, 145.568], ["M9", 42.688, 149.568], ["M9", 42.688, 153.568], ["M9", 33.040, 141.568], ["M9", 33.040, 145.568], ["M9", 33.040, 149.568], ["M9", 33.040, 153.568], ["M9", 122.688, 141.568], ["M9", 122.688, 145.568], ["M9", 122.688, 149.568], ["M9", 122.688, 153.568], ["M9", 113.040, 141.568], ["M9", 113.040, 145.568], ["M9", 113.040, 149.568], ["M9", 113.040, 153.568], ["M9", 202.688, 141.568], ["M9", 202.688, 145.568], ["M9", 202.688, 149.568], ["M9", 202.688, 153.568], ["M9", 193.040, 141.568], ["M9", 193.040, 145.568], ["M9", 193.040, 149.568], ["M9", 193.040, 153.568], ["M9", 282.688, 141.568], ["M9", 282.688, 145.568], ["M9", 282.688, 149.568], ["M9", 282.688, 153.568], ["M9", 273.040, 141.568], ["M9", 273.040, 145.568], ["M9", 273.040, 149.568], ["M9", 273.040, 153.568], ["M9", 362.688, 141.568], ["M9", 362.688, 145.568], ["M9", 362.688, 149.568], ["M9", 362.688, 153.568], ["M9", 353.040, 141.568], ["M9", 353.040, 145.568], ["M9", 353.040, 149.568], ["M9", 353.040, 153.568], ["M9", 82.688, 181.568], ["M9", 82.688, 185.568], ["M9", 82.688, 189.568], ["M9", 82.688, 193.568], ["M9", 73.040, 181.568], ["M9", 73.040, 185.568], ["M9", 73.040, 189.568], ["M9", 73.040, 193.568], ["M9", 162.688, 181.568], ["M9", 162.688, 185.568], ["M9", 162.688, 189.568], ["M9", 162.688, 193.568], ["M9", 153.040, 181.568], ["M9", 153.040, 185.568], ["M9", 153.040, 189.568], ["M9", 153.040, 193.568], ["M9", 242.688, 181.568], ["M9", 242.688, 185.568], ["M9", 242.688, 189.568], ["M9", 242.688, 193.568], ["M9", 233.040, 181.568], ["M9", 233.040, 185.568], ["M9", 233.040, 189.568], ["M9", 233.040, 193.568], ["M9", 322.688, 181.568], ["M9", 322.688, 185.568], ["M9", 322.688, 189.568], ["M9", 322.688, 193.568], ["M9", 313.040, 181.568], ["M9", 313.040, 185.568], ["M9", 313.040, 189.568], ["M9", 313.040, 193.568], ["M9", 402.688, 181.568], ["M9", 402.688, 185.568], ["M9", 402.688, 189.568], ["M9", 402.688, 193.568], ["M9", 393.040, 181.568], ["M9", 393.040, 185.568], ["M9", 393.040, 189.568], ["M9", 393.040, 193.568]]
+sources.VDD = [["M9", 41.136, 21.568], ["M9", 41.136, 25.568], ["M9", 41.136, 29.568], ["M9", 41.136, 33.568], ["M9", 35.136, 21.568], ["M9", 35.136, 25.568], ["M9", 35.136, 29.568], ["M9", 35.136, 33.568], ["M9", 29.136, 21.568], ["M9", 29.136, 25.568], ["M9", 29.136, 29.568], ["M9", 29.136, 33.568], ["M9", 119.136, 21.568], ["M9", 119.136, 25.568], ["M9", 119.136, 29.568], ["M9", 119.136, 33.568], ["M9", 113.136, 21.568], ["M9", 113.136, 25.568], ["M9", 113.136, 29.568], ["M9", 113.136, 33.568], ["M9", 107.636, 21.568], ["M9", 107.636, 25.568], ["M9", 107.636, 29.568], ["M9", 107.636, 33.568], ["M9", 202.636, 21.568], ["M9", 202.636, 25.568], ["M9", 202.636, 29.568], ["M9", 202.636, 33.568], ["M9", 197.136, 21.568], ["M9", 197.136, 25.568], ["M9", 197.136, 29.568], ["M9", 197.136, 33.568], ["M9", 191.136, 21.568], ["M9", 191.136, 25.568], ["M9", 191.136, 29.568], ["M9", 191.136, 33.568], ["M9", 281.136, 21.568], ["M9", 281.136, 25.568], ["M9", 281.136, 29.568], ["M9", 281.136, 33.568], ["M9", 275.136, 21.568], ["M9", 275.136, 25.568], ["M9", 275.136, 29.568], ["M9", 275.136, 33.568], ["M9", 269.136, 21.568], ["M9", 269.136, 25.568], ["M9", 269.136, 29.568], ["M9", 269.136, 33.568], ["M9", 359.136, 21.568], ["M9", 359.136, 25.568], ["M9", 359.136, 29.568], ["M9", 359.136, 33.568], ["M9", 353.136, 21.568], ["M9", 353.136, 25.568], ["M9", 353.136, 29.568], ["M9", 353.136, 33.568], ["M9", 347.636, 21.568], ["M9", 347.636, 25.568], ["M9", 347.636, 29.568], ["M9", 347.636, 33.568], ["M9", 82.636, 61.568], ["M9", 82.636, 65.568], ["M9", 82.636, 69.568], ["M9", 82.636, 73.568], ["M9", 77.136, 61.568], ["M9", 77.136, 65.568], ["M9", 77.136, 69.568], ["M9", 77.136, 73.568], ["M9", 71.136, 61.568], ["M9", 71.136, 65.568], ["M9", 71.136, 69.568], ["M9", 71.136, 73.568], ["M9", 161.136, 61.568], ["M9", 161.136, 65.568], ["M9", 161.136, 69.568], ["M9", 161.136, 73.568], ["M9", 155.136, 61.568], ["M9", 155.136, 65.568], ["M9", 155.136, 69.568], ["M9", 155.136, 73.568], ["M9", 149.136, 61.568], ["M9", 149.136, 65.568], ["M9", 149.136, 69.568], ["M9", 149.136, 73.568], ["M9", 239.136, 61.568], ["M9", 239.136, 65.568], ["M9", 239.136, 69.568], ["M9", 239.136, 73.568], ["M9", 233.136, 61.568], ["M9", 233.136, 65.568], ["M9", 233.136, 69.568], ["M9", 233.136, 73.568], ["M9", 227.636, 61.568], ["M9", 227.636, 65.568], ["M9", 227.636, 69.568], ["M9", 227.636, 73.568], ["M9", 322.636, 61.568], ["M9", 322.636, 65.568], ["M9", 322.636, 69.568], ["M9", 322.636, 73.568], ["M9", 317.136, 61.568], ["M9", 317.136, 65.568], ["M9", 317.136, 69.568], ["M9", 317.136, 73.568], ["M9", 311.136, 61.568], ["M9", 311.136, 65.568], ["M9", 311.136, 69.568], ["M9", 311.136, 73.568], ["M9", 401.136, 61.568], ["M9", 401.136, 65.568], ["M9", 401.136, 69.568], ["M9", 401.136, 73.568], ["M9", 395.136, 61.568], ["M9", 395.136, 65.568], ["M9", 395.136, 69.568], ["M9", 395.136, 73.568], ["M9", 389.136, 61.568], ["M9", 389.136, 65.568], ["M9", 389.136, 69.568], ["M9", 389.136, 73.568], ["M9", 41.136, 101.568], ["M9", 41.136, 105.568], ["M9", 41.136, 109.568], ["M9", 41.136, 113.568], ["M9", 35.136, 101.568], ["M9", 35.136, 105.568], ["M9", 35.136, 109.568], ["M9", 35.136, 113.568], ["M9", 29.136, 101.568], ["M9", 29.136, 105.568], ["M9", 29.136, 109.568], ["M9", 29.136, 113.568], ["M9", 119.136, 101.568], ["M9", 119.136, 105.568], ["M9", 119.136, 109.568], ["M9", 119.136, 113.568], ["M9", 113.136, 101.568], ["M9", 113.136, 105.568], ["M9", 113.136, 109.568], ["M9", 113.136, 113.568], ["M9", 107.636, 101.568], ["M9", 107.636, 105.568], ["M9", 107.636, 109.568], ["M9", 107.636, 113.568], ["M9", 202.636, 101.568], ["M9", 202.636, 105.568], ["M9", 202.636, 109.568], ["M9", 202.636, 113.568], ["M9", 197.136, 101.568], ["M9", 197.136, 105.568], ["M9", 197.136, 109.568], ["M9", 197.136, 113.568], ["M9", 191.136, 101.568], ["M9", 191.136, 105.568], ["M9", 191.136, 109.568], ["M9", 191.136, 113.568], ["M9", 281.136, 101.568], ["M9", 281.136, 105.568], ["M9", 281.136, 109.568], ["M9", 281.136, 113.568], ["M9", 275.136, 101.568], ["M9", 275.136, 105.568], ["M9", 275.136, 109.568], ["M9", 275.136, 113.568], ["M9", 269.136, 101.568], ["M9", 269.136, 105.568], ["M9", 269.136, 109.568], ["M9", 269.136, 113.568], ["M9", 359.136, 101.568], ["M9", 359.136, 105.568], ["M9", 359.136, 109.568], ["M9", 359.136, 113.568], ["M9", 353.136, 101.568], ["M9", 353.136, 105.568], ["M9", 353.136, 109.568], ["M9", 353.136, 113.568], ["M9", 347.636, 101.568], ["M9", 347.636, 105.568], ["M9", 347.636, 109.568], ["M9", 347.636, 113.568], ["M9", 82.636, 141.568], ["M9", 82.636, 145.568], ["M9", 82.636, 149.568], ["M9", 82.636, 153.568], ["M9", 77.136, 141.568], ["M9", 77.136, 145.568], ["M9", 77.136, 149.568], ["M9", 77.136, 153.568], ["M9", 71.136, 141.568], ["M9", 71.136, 145.568], ["M9", 71.136, 149.568], ["M9", 71.136, 153.568], ["M9", 161.136, 141.568], ["M9", 161.136, 145.568], ["M9", 161.136, 149.568], ["M9", 161.136, 153.568], ["M9", 155.136, 141.568], ["M9", 155.136, 145.568], ["M9", 155.136, 149.568], ["M9", 155.136, 153.568], ["M9", 149.136, 141.568], ["M9", 149.136, 145.568], ["M9", 149.136, 149.568], ["M9", 149.136, 153.568], ["M9", 239.136, 141.568], ["M9", 239.136, 145.568], ["M9", 239.136, 149.568], ["M9", 239.136, 153.568], ["M9", 233.136, 141.568], ["M9", 233.136, 145.568], ["M9", 233.136, 149.568], ["M9", 233.136, 153.568], ["M9", 227.636, 141.568], ["M9", 227.636, 145.568], ["M9", 227.636, 149.568], ["M9", 227.636, 153.568], ["M9", 322.636, 141.568], ["M9", 322.636, 145.568], ["M9", 322.636, 149.568], ["M9", 322.636, 153.568], ["M9", 317.136, 141.568], ["M9", 317.136, 145.568], ["M9", 317.136, 149.568], ["M9", 317.136, 153.568], ["M9", 311.136, 141.568], ["M9", 311.136, 145.568], ["M9", 311.136, 149.568], ["M9", 311.136, 153.568], ["M9", 401.136, 141.568], ["M9", 401.136, 145.568], ["M9", 401.136, 149.568], ["M9", 401.136, 153.568], ["M9", 395.136, 141.568], ["M9", 395.136, 145.568], ["M9", 395.136, 149.568], ["M9", 395.136, 153.568], ["M9", 389.136, 141.568], ["M9", 389.136, 145.568], ["M9", 389.136, 149.568], ["M9", 389.136, 153.568], ["M9", 41.136, 181.568], ["M9", 41.136, 185.568], ["M9", 41.136, 189.568], ["M9", 41.136, 193.568], ["M9", 35.136, 181.568], ["M9", 35.136, 185.568], ["M9", 35.136, 189.568], ["M9", 35.136, 193.568], ["M9", 29.136, 181.568], ["M9", 29.136, 185.568], ["M9", 29.136, 189.568], ["M9", 29.136, 193.568], ["M9", 119.136, 181.568], ["M9", 119.136, 185.568], ["M9", 119.136, 189.568], ["M9", 119.136, 193.568], ["M9", 113.136, 181.568], ["M9", 113.136, 185.568], ["M9", 113.136, 189.568], ["M9", 113.136, 193.568], ["M9", 107.636, 181.568], ["M9", 107.636, 185.568], ["M9", 107.636, 189.568], ["M9", 107.636, 193.568], ["M9", 202.636, 181.568], ["M9", 202.636, 185.568], ["M9", 202.636, 189.568], ["M9", 202.636, 193.568], ["M9", 197.136, 181.568], ["M9", 197.136, 185.568], ["M9", 197.136, 189.568], ["M9", 197.136, 193.568], ["M9", 191.136, 181.568], ["M9", 191.136, 185.568], ["M9", 191.136, 189.568], ["M9", 191.136, 193.568], ["M9", 281.136, 181.568], ["M9", 281.136, 185.568], ["M9", 281.136, 189.568], ["M9", 281.136, 193.568], ["M9", 275.136, 181.568], ["M9", 275.136, 185.568], ["M9", 275.136, 189.568], ["M9", 275.136, 193.568], ["M9", 269.136, 181.568], ["M9", 269.136, 185.568], ["M9", 269.136, 189.568], ["M9", 269.136, 193.568], ["M9", 359.136, 181.568], ["M9", 359.136, 185.568], ["M9", 359.136, 189.568], ["M9", 359.136, 193.568], ["M9", 353.136, 181.568], ["M9", 353.136, 185.568], ["M9", 353.136, 189.568], ["M9", 353.136, 193.568], ["M9", 347.636, 181.568], ["M9", 347.636, 185.568], ["M9", 347.636, 189.568], ["M9", 347.636, 193.568]]
+sources.VSS = [["M9", 80.136, 21.568], ["M9", 80.136, 25.568], ["M9", 80.136, 29.568], ["M9", 80.136, 33.568], ["M9", 74.136, 21.568], ["M9", 74.136, 25.568], ["M9", 74.136, 29.568], ["M9", 74.136, 33.568], ["M9", 68.136, 21.568], ["M9", 68.136, 25.568], ["M9", 68.136, 29.568], ["M9", 68.136, 33.568], ["M9", 158.136, 21.568], ["M9", 158.136, 25.568], ["M9", 158.136, 29.568], ["M9", 158.136, 33.568], ["M9", 152.136, 21.568], ["M9", 152.136, 25.568], ["M9", 152.136, 29.568], ["M9", 152.136, 33.568], ["M9", 242.136, 21.568], ["M9", 242.136, 25.568], ["M9", 242.136, 29.568], ["M9", 242.136, 33.568], ["M9", 236.136, 21.568], ["M9", 236.136, 25.568], ["M9", 236.136, 29.568], ["M9", 236.136, 33.568], ["M9", 230.136, 21.568], ["M9", 230.136, 25.568], ["M9", 230.136, 29.568], ["M9", 230.136, 33.568], ["M9", 320.136, 21.568], ["M9", 320.136, 25.568], ["M9", 320.136, 29.568], ["M9", 320.136, 33.568], ["M9", 314.136, 21.568], ["M9", 314.136, 25.568], ["M9", 314.136, 29.568], ["M9", 314.136, 33.568], ["M9", 308.136, 21.568], ["M9", 308.136, 25.568], ["M9", 308.136, 29.568], ["M9", 308.136, 33.568], ["M9", 398.136, 21.568], ["M9", 398.136, 25.568], ["M9", 398.136, 29.568], ["M9", 398.136, 33.568], ["M9", 392.136, 21.568], ["M9", 392.136, 25.568], ["M9", 392.136, 29.568], ["M9", 392.136, 33.568], ["M9", 387.136, 21.568], ["M9", 387.136, 25.568], ["M9", 387.136, 29.568], ["M9", 387.136, 33.568], ["M9", 38.136, 61.568], ["M9", 38.136, 65.568], ["M9", 38.136, 69.568], ["M9", 38.136, 73.568], ["M9", 32.136, 61.568], ["M9", 32.136, 65.568], ["M9", 32.136, 69.568], ["M9", 32.136, 73.568], ["M9", 27.136, 61.568], ["M9", 27.136, 65.568], ["M9", 27.136, 69.568], ["M9", 27.136, 73.568], ["M9", 122.136, 61.568], ["M9", 122.136, 65.568], ["M9", 122.136, 69.568], ["M9", 122.136, 73.568], ["M9", 116.136, 61.568], ["M9", 116.136, 65.568], ["M9", 116.136, 69.568], ["M9", 116.136, 73.568], ["M9", 110.136, 61.568], ["M9", 110.136, 65.568], ["M9", 110.136, 69.568], ["M9", 110.136, 73.568], ["M9", 200.136, 61.568], ["M9", 200.136, 65.568], ["M9", 200.136, 69.568], ["M9", 200.136, 73.568], ["M9", 194.136, 61.568], ["M9", 194.136, 65.568], ["M9", 194.136, 69.568], ["M9", 194.136, 73.568], ["M9", 188.136, 61.568], ["M9", 188.136, 65.568], ["M9", 188.136, 69.568], ["M9", 188.136, 73.568], ["M9", 278.136, 61.568], ["M9", 278.136, 65.568], ["M9", 278.136, 69.568], ["M9", 278.136, 73.568], ["M9", 272.136, 61.568], ["M9", 272.136, 65.568], ["M9", 272.136, 69.568], ["M9", 272.136, 73.568], ["M9", 267.136, 61.568], ["M9", 267.136, 65.568], ["M9", 267.136, 69.568], ["M9", 267.136, 73.568], ["M9", 362.136, 61.568], ["M9", 362.136, 65.568], ["M9", 362.136, 69.568], ["M9", 362.136, 73.568], ["M9", 356.136, 61.568], ["M9", 356.136, 65.568], ["M9", 356.136, 69.568], ["M9", 356.136, 73.568], ["M9", 350.136, 61.568], ["M9", 350.136, 65.568], ["M9", 350.136, 69.568], ["M9", 350.136, 73.568], ["M9", 80.136, 101.568], ["M9", 80.136, 105.568], ["M9", 80.136, 109.568], ["M9", 80.136, 113.568], ["M9", 74.136, 101.568], ["M9", 74.136, 105.568], ["M9", 74.136, 109.568], ["M9", 74.136, 113.568], ["M9", 68.136, 101.568], ["M9", 68.136, 105.568], ["M9", 68.136, 109.568], ["M9", 68.136, 113.568], ["M9", 158.136, 101.568], ["M9", 158.136, 105.568], ["M9", 158.136, 109.568], ["M9", 158.136, 113.568], ["M9", 152.136, 101.568], ["M9", 152.136, 105.568], ["M9", 152.136, 109.568], ["M9", 152.136, 113.568], ["M9", 242.136, 101.568], ["M9", 242.136, 105.568], ["M9", 242.136, 109.568], ["M9", 242.136, 113.568], ["M9", 236.136, 101.568], ["M9", 236.136, 105.568], ["M9", 236.136, 109.568], ["M9", 236.136, 113.568], ["M9", 230.136, 101.568], ["M9", 230.136, 105.568], ["M9", 230.136, 109.568], ["M9", 230.136, 113.568], ["M9", 320.136, 101.568], ["M9", 320.136, 105.568], ["M9", 320.136, 109.568], ["M9", 320.136, 113.568], ["M9", 314.136, 101.568], ["M9", 314.136, 105.568], ["M9", 314.136, 109.568], ["M9", 314.136, 113.568], ["M9", 308.136, 101.568], ["M9", 308.136, 105.568], ["M9", 308.136, 109.568], ["M9", 308.136, 113.568], ["M9", 398.136, 101.568], ["M9", 398.136, 105.568], ["M9", 398.136, 109.568], ["M9", 398.136, 113.568], ["M9", 392.136, 101.568], ["M9", 392.136, 105.568], ["M9", 392.136, 109.568], ["M9", 392.136, 113.568], ["M9", 387.136, 101.568], ["M9", 387.136, 105.568], ["M9", 387.136, 109.568], ["M9", 387.136, 113.568], ["M9", 38.136, 141.568], ["M9", 38.136, 145.568], ["M9", 38.136, 149.568], ["M9", 38.136, 153.568], ["M9", 32.136, 141.568], ["M9", 32.136, 145.568], ["M9", 32.136, 149.568], ["M9", 32.136, 153.568], ["M9", 27.136, 141.568], ["M9", 27.136, 145.568], ["M9", 27.136, 149.568], ["M9", 27.136, 153.568], ["M9", 122.136, 141.568], ["M9", 122.136, 145.568], ["M9", 122.136, 149.568], ["M9", 122.136, 153.568], ["M9", 116.136, 141.568], ["M9", 116.136, 145.568], ["M9", 116.136, 149.568], ["M9", 116.136, 153.568], ["M9", 110.136, 141.568], ["M9", 110.136, 145.568], ["M9", 110.136, 149.568], ["M9", 110.136, 153.568], ["M9", 200.136, 141.568], ["M9", 200.136, 145.568], ["M9", 200.136, 149.568], ["M9", 200.136, 153.568], ["M9", 194.136, 141.568], ["M9", 194.136, 145.568], ["M9", 194.136, 149.568], ["M9", 194.136, 153.568], ["M9", 188.136, 141.568], ["M9", 188.136, 145.568], ["M9", 188.136, 149.568], ["M9", 188.136, 153.568], ["M9", 278.136, 141.568], ["M9", 278.136, 145.568], ["M9", 278.136, 149.568], ["M9", 278.136, 153.568], ["M9", 272.136, 141.568], ["M9", 272.136, 145.568], ["M9", 272.136, 149.568], ["M9", 272.136, 153.568], ["M9", 267.136, 141.568], ["M9", 267.136, 145.568], ["M9", 267.136, 149.568], ["M9", 267.136, 153.568], ["M9", 362.136, 141.568], ["M9", 362.136, 145.568], ["M9", 362.136, 149.568], ["M9", 362.136, 153.568], ["M9", 356.136, 141.568], ["M9", 356.136, 145.568], ["M9", 356.136, 149.568], ["M9", 356.136, 153.568], ["M9", 350.136, 141.568], ["M9", 350.136, 145.568], ["M9", 350.136, 149.568], ["M9", 350.136, 153.568], ["M9", 80.136, 181.568], ["M9", 80.136, 185.568], ["M9", 80.136, 189.568], ["M9", 80.136, 193.568], ["M9", 74.136, 181.568], ["M9", 74.136, 185.568], ["M9", 74.136, 189.568], ["M9", 74.136, 193.568], ["M9", 68.136, 181.568], ["M9", 68.136, 185.568], ["M9", 68.136, 189.568], ["M9", 68.136, 193.568], ["M9", 158.136, 181.568], ["M9", 158.136, 185.568], ["M9", 158.136, 189.568], ["M9", 158.136, 193.568], ["M9", 152.136, 181.568], ["M9", 152.136, 185.568], ["M9", 152.136, 189.568], ["M9", 152.136, 193.568], ["M9", 242.136, 181.568], ["M9", 242.136, 185.568], ["M9", 242.136, 189.568], ["M9", 242.136, 193.568], ["M9", 236.136, 181.568], ["M9", 236.136, 185.568], ["M9", 236.136, 189.568], ["M9", 236.136, 193.568], ["M9", 230.136, 181.568], ["M9", 230.136, 185.568], ["M9", 230.136, 189.568], ["M9", 230.136, 193.568], ["M9", 320.136, 181.568], ["M9", 320.136, 185.568], ["M9", 320.136, 189.568], ["M9", 320.136, 193.568], ["M9", 314.136, 181.568], ["M9", 314.136, 185.568], ["M9", 314.136, 189.568], ["M9", 314.136, 193.568], ["M9", 308.136, 181.568], ["M9", 308.136, 185.568], ["M9", 308.136, 189.568], ["M9", 308.136, 193.568], ["M9", 398.136, 181.568], ["M9", 398.136, 185.568], ["M9", 398.136, 189.568], ["M9", 398.136, 193.568], ["M9", 392.136, 181.568], ["M9", 392.136, 185.568], ["M9", 392.136, 189.568], ["M9", 392.136, 193.568], ["M9", 387.136, 181.568], ["M9", 387.136, 185.568], ["M9", 387.136, 189.568], ["M9", 387.136, 193.568]]

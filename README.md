@@ -25,9 +25,9 @@ The frozen design is **signed off** at both levels: the sign-off command
 gave SIGNOFF PASS on `dwc_slice` (slice run 12) and on `tracery_dwc` (top
 port-clock run 1), from a clean build of commit 337b21b on a replaced
 machine with an empty build folder. The slice's kit-update ECO is signed
-off too (slice ECO run 8). The top's kit-update ECO (top ECO run 3) was in
-its route at this writing and is **not judged**, so release 1.0 is not
-made. Of the project's own checks on the frozen top, the clock report
+off too (slice ECO run 8). The top's kit-update ECO (top ECO run 3) is
+**not signed off**: its sign-off run misses setup by 0.137 ps, one signal
+slew pin and the clock slew at TT by 0.27 ps, so release 1.0 is not made. Of the project's own checks on the frozen top, the clock report
 fails: skew across the hierarchy is 231.3 ps at SS and 159.7 ps at FF
 against 100 ps, and the latest register sees `clk` at 594.9 ps at SS,
 within 600 ps but 24.9 ps over the 570 ps kept for the kit update. The
@@ -70,12 +70,23 @@ check of the project passes on it.
     was 69.0 ps before the port registers' mean at SS (the end of scan
     chain 8) through three `BUFx2` cells, which was the only miss of the
     sign-off command on round 2's database.
-- **Top, kit-update ECO (top ECO run 3).** Not judged. On the frozen top
-  under the updated kit, before its repair, the ECO's extraction reads
-  setup -23.6 ps at SS (TNS -53.7 ps), hold +9.6 ps at FF and no slew miss.
-  Its route was converging (17 violations after its fourth pass) when this
-  status was written.
-- **Release 1.0** is not made: it waits for the top's ECO to sign off.
+- **Top, kit-update ECO (top ECO run 3).** Not signed off: three items
+  miss, each listed in `signoff/pending`. On the frozen top under the
+  updated kit, the ECO's extraction read setup -23.6 ps at SS (TNS -53.7
+  ps), hold +9.6 ps at FF and no slew miss. The ECO delayed two capturing
+  clocks, sized 14 cells and added 23 buffers, and routed 75 nets with 0
+  violations. The sign-off command then read setup -0.137 ps at SS on one
+  endpoint (`answer_rdata[2]`, whose clock the ECO left for its hold), one
+  pin over the slew limit (`wire5287/A`, 0.401 ns at SS), and clock slew
+  60.3 ps at TT on 4 clock pins against 60 ps, from the clock wires' added
+  capacitance, which the ECO does not resize. A second ECO round aimed at
+  those three was not run. DRC, LVS, routing and the frozen items pass on
+  it. Its IR check could not run in that sign-off run: the ECO
+  configuration still gave the bump feed points of the top's earlier grid.
+  It now gives the frozen configuration's points, and the IR check is run
+  alone on it (below, where it ended before this commit).
+- **Release 1.0** is not made: it waits for the top's ECO to sign off and
+  for the clock report to pass on the frozen top.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -123,7 +134,7 @@ run that measured it.
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
 | Top memory clock pins | within 60 ps of their registers, no negative slack | 10.8 to 21.7 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top port-clock run 1 (commit 337b21b) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
-| Top ECO | no negative slack under the updated kit | the frozen top under the updated kit, before repair: setup -23.6 ps at SS (TNS -53.7 ps), hold +9.6 ps at FF, no slew miss; in its route at this writing, not judged | top ECO run 3 |
+| Top ECO | no negative slack under the updated kit | before: setup -23.6 ps at SS (TNS -53.7 ps) on the ECO's extraction; after, at sign-off: setup **-0.137 ps** at SS on one endpoint, hold +9.0 ps at FF on the ECO's extraction, **1 slew pin** (0.401 ns), **clock slew 60.3 ps at TT**; 0 route violations; 2 capture clocks delayed, 23 cells added, 14 resized | top ECO run 3 (commit 337b21b), `signoff run signoff/tracery_dwc_eco.toml` |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
 so no bench run can catch them. An inverted bit of one bank's registered
