@@ -234,7 +234,8 @@ table, in ps. The frozen figures come from top port-clock run 1, the last of
 the post-route stages on top run 12 with slice run 12 (commit 337b21b). The
 post-route stages hold every clock wire as it is, apart from the three
 buffers that top port-clock run 1 adds to one port register's clock. TT is
-not part of the script's corners, and the ECO top has not been judged. The
+not part of the script's corners, and the script was not run on the ECO
+top. The
 skew fails the 100 ps target at both corners, and the latest register is
 24.9 ps over the 570 ps reserve at SS: the earliest register,
 ``g_link[1].u_link/cfg_rdata[22]``, hangs on the branch of the tree that
@@ -335,6 +336,227 @@ so the RTL and the synthesized netlist hold the scan ports without chains,
 and the handed-off netlists hold the chains.
 
 The scan structure is given in the following table.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Chains                      88, chains 0 to 23 in the top and chain
+                            24 + 16 s + k for chain k of slice s
+Longest chain               211 flops, in a slice (the top's at most 159)
+Chain clocks                ``clk`` or ``pclk`` in the top, ``clk`` in the slices
+Shift clock                 5 ns (200 MHz) on ``clk`` and ``pclk``
+Shift settings              ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and
+                            ``presetn`` held at 1
+Test pins                   ``test_mode``, ``scan_en``, ``scan_in[87:0]``,
+                            ``scan_out[87:0]``, west edge on M4
+==========================  ==================================================
+
+A full load of the chains takes 211 shift cycles, about 1.06 us.
+
+7. Power
+========
+
+7.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on M9, formed by the straps of the top's grid.
+The straps run north-south over the height of the core, 2.0 um wide with
+1.0 um between them, ``VDD`` and ``VSS`` alternating, so each net has a strap
+every 6.0 um. No signal uses M8 or M9. Inside the macro the M8 straps land on
+the slices' M7 supply pins, which are 0.64 um wide at a pitch of 4.32 um.
+
+7.2 Bump plan
+-------------
+
+The block is fed from the NPU's bump array, and IR drop is judged at feed
+points every 4 um along each M9 strap where it runs under a bump of its
+rail. Each bump lies over two or three straps of its rail.
+
+The bump plan is given in the following table.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Pad                             16 um
+Pitch                           40 um in both directions
+Array                           10 columns x 5 rows, centered on the die
+First bump                      center at (35.136, 27.568) um
+Rails                           ``VDD`` and ``VSS`` alternating like a
+                                checkerboard, ``VDD`` at the first bump
+Count                           25 ``VDD`` and 25 ``VSS``
+==============================  ==================================================
+
+7.3 Static IR drop
+------------------
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add (Tracery-DWC specification, section 10.2). The drop is
+judged at the power of the testbench's sustained workload, with 2 mW added
+for each 128x64 memory and 3 mW for each 256x128 memory. That power is given
+in the table of targets in the README.
+
+The shares and the measured drop are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Share
+     - Limit
+     - Measured, frozen
+     - Measured, ECO
+   * - inside the slice, M7 pins to cells
+     - 0.4%
+     - 0.134% VDD, 0.138% VSS (slice run 12)
+     - 0.134% VDD, 0.138% VSS (slice ECO run 8)
+   * - bumps to slice pins and top cells
+     - 2.1%
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock run 1)
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top ECO run 3, IR check
+       run alone)
+   * - total per rail
+     - 2.5%
+     - 1.54% VDD and 1.45% VSS, the two shares added (within 2.5%)
+     - 1.55% VDD and 1.46% VSS, the two shares added (within 2.5%)
+
+8. Slice and top abstracts
+==========================
+
+8.1 Slice
+---------
+
+``dwc_slice`` is 71.172 x 180.090 um. Its 192 signal pins lie on the north
+edge on M5, between x = 7.356 and 57.324 um of the slice, with ``clk`` at
+x = 35.580 um. It routes signals on M1 to M6 and carries its supply pins on
+M7. Its port budgets are derived in section 11.3 of the Tracery-DWC
+specification.
+
+The slice's views are written from its routed database by the top's flow,
+before the top is synthesized, and the top is built and signed off on them.
+The abstract LEF comes from ``write_abstract_lef -bloat_occupied_layers``,
+which blocks every layer that the slice uses apart from its pins, up to
+0.54 um inside the outline. On M1 to M4 and M6, which hold no slice pin, the
+obstruction is then drawn to the outline, so that no wire of the top runs
+along the slice's edge inside it. On M5 and M7, where the slice has pins
+and straps, the top's post-route repairs close the two routing tracks just
+outside each slice's west and east edges while they route, since a jog
+from such a track onto the slice's M4 obstruction broke the spacing rule
+(top run 11). The Liberty views come from ``write_timing_model``, one openroad session for
+each corner, because with several corners loaded every view gets the slow
+clock-to-output. Each session times the slice with its clock tree propagated
+and its extracted parasitics, under the slice's functional SDC read as a
+timing view. That SDC then sets no driving cell on the clock port, so the
+driver is not counted into every arc. The ECO slice's views are written again
+in the same way, with the same pins.
+
+8.2 Top
+-------
+
+The top's LEF and Liberty views are written by ``scripts/handoff_views.tcl``
+in the same way as the slice's, one session for each corner. Each session
+reads the database and the SPEF of that corner from the sign-off run, with
+the slices through their own Liberty views of the same state, and the
+functional SDC. The top's SDC drives the clock pins too, so the script leaves
+``clk`` and ``pclk`` out of ``set_driving_cell`` and stops if it sees no
+clock port there. The Liberty views carry the insertion from each clock pin
+as clock tree path arcs.
+
+The top's SPEF declares ``|`` as its hierarchy divider, because some net
+names hold a slash. A reader that takes the divider from its session rather
+than from the file header (OpenSTA: ``sta::set_path_divider |``) must be set
+to it, or those nets lose their parasitics. The top's netlist instantiates
+``dwc_slice``, whose netlist and SPEF are the slice's files of the same
+state. The top's GDS holds the slices' GDS merged in.
+
+9. Hand-off files
+=================
+
+``make handoff`` gathers the views and reports of each configuration into
+``build/handoff/LEVEL/STATE``, where LEVEL is ``slice`` or ``top`` and STATE
+is ``frozen`` or ``eco``. ``HANDOFF_CONFIGS`` selects the configurations
+(default ``slice-frozen top-frozen slice-eco top-eco``). The target builds
+nothing of the design, so it runs after the flow and the sign-off runs of
+every configuration that it names. It fails, and leaves that configuration's
+earlier hand-off as it was, when a source is missing, or when the GDS, the
+database or, for the top, the slice's views differ from the files that the
+sign-off run recorded as its inputs. When every configuration named has
+been written, ``build/handoff/MANIFEST.txt`` lists every file under
+``build/handoff`` with its SHA-256 in the format of ``sha256sum``, so
+``sha256sum -c MANIFEST.txt`` in that folder checks a copy.
+
+The sources of each configuration are given in the following table, relative
+to ``build/``. Each can be given on make's command line
+(``HANDOFF_RESULTS_<configuration>``, ``HANDOFF_VIEWS_<state>``,
+``HANDOFF_RUN_<configuration>``).
+
+=============  ==================================================  =========================  ===========================
+Configuration  Routed results                                      Slice views                Sign-off run
+=============  ==================================================  =========================  ===========================
+slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``          ``tracery_dwc/views``      ``signoff/dwc_slice``
+top-frozen     ``tracery_dwc_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc/views``  ``signoff/tracery_dwc``
+slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``      ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
+top-eco        ``tracery_dwc_eco/results/asap7/tracery_dwc/base``  ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
+=============  ==================================================  =========================  ===========================
+
+The files of one configuration are given in the following table, with
+DESIGN standing for ``dwc_slice`` or ``tracery_dwc``, MODE for ``func`` or
+``shift``, CORNER for SS, TT or FF and RAIL for ``VDD`` or ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - File
+     - Made from
+     - How
+   * - ``DESIGN.gds``
+     - ``6_final.gds`` of the routed results
+     - copied, the top's with the slices merged in
+   * - ``DESIGN.lef``
+     - slice views, or the sign-off run's database
+     - the slice's copied, the top's written in the SS session
+   * - ``DESIGN_CORNER.lib``
+     - slice views (``slow``, ``typical``, ``fast``), or the sign-off run's
+       database
+     - the slice's copied and renamed, the top's written one session a corner
+   * - ``DESIGN.v``
+     - ``6_final.v`` of the routed results
+     - copied, with scan chains and without supply pins
+   * - ``DESIGN_CORNER.spef``
+     - ``parasitics/CORNER.spef`` of the sign-off run
+     - copied, extracted by the sign-off at each corner
+   * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - ``constraints/``
+     - copied
+   * - ``reports/timing/MODE_CORNER_setup.rpt``, ``_hold.rpt``
+     - ``timing/MODE/CORNER/`` of the sign-off run
+     - copied, the worst setup and hold paths
+   * - ``reports/timing/MODE_CORNER.sdc``
+     - ``timing/MODE/CORNER/effective.sdc`` of the sign-off run
+     - copied, the constraints as the timer read them
+   * - ``reports/ir/RAIL.rpt``
+     - ``ir/RAIL.log`` of the sign-off run
+     - copied, the drop of the rail
+   * - ``reports/ir/RAIL_worst.csv``
+     - ``ir/RAIL.voltage.csv`` of the sign-off run
+     - the 20 nodes of the voltage map farthest from the supply, with their
+       drop in mV
+   * - ``reports/signoff.json``
+     - ``report.json`` of the sign-off run
+     - copied, with the verdict, the figures and the digests of the inputs
+
+The SDC files read the sign-off command's port budget procedures from
+``/opt/signoff/sdc.tcl`` to find their reference pins. A tool without that
+file reads the constraints from ``reports/timing/MODE_CORNER.sdc`` instead,
+where the timer has written the reference pins out. The kit has one set of
+extraction rules, so the three SPEF files of a configuration hold the same
+parasitics. The timing reports and the Liberty views rest on the memories'
+typical-only models and are estimates.
+
+10. Open items
+==============
+
+The open items of the hand-off are listed in the following table.
 
 ==========================  ==================================================
 Item                        Status

@@ -68,8 +68,11 @@ run: the ECO configuration still gave the bump feed points of the top's
 earlier grid, which ``scripts/bump_sources.py`` had written before the grid
 got its added M9 straps, and the frozen configuration had been regenerated
 since. The ECO configuration now carries the frozen one's points (the same
-bumps on the same grid), and the IR check was run alone on it (below, where
-it ended before this record's commit). The other three misses are listed in
+bumps on the same grid). ``signoff run signoff/tracery_dwc_eco.toml --only
+ir -j 8`` on it took 8 minutes and passed: drop/VDD 1.4149% (9.9 mV at
+``u_slice3``) and drop/VSS 1.3193% (9.23 mV), against 2.1%, 0.004 points
+over the frozen top's. The whole ECO run was not repeated with the
+corrected points. The other three misses are listed in
 ``signoff/pending``; a second ECO round aimed at them (a clock leaf buffer
 resized for the clock slew, the net into ``wire5287`` buffered, the
 ``answer_rdata[2]`` path sized) was not run.

@@ -83,8 +83,10 @@ check of the project passes on it.
   those three was not run. DRC, LVS, routing and the frozen items pass on
   it. Its IR check could not run in that sign-off run: the ECO
   configuration still gave the bump feed points of the top's earlier grid.
-  It now gives the frozen configuration's points, and the IR check is run
-  alone on it (below, where it ended before this commit).
+  It now gives the frozen configuration's points, and the IR check run
+  alone on it (`signoff run signoff/tracery_dwc_eco.toml --only ir`) passes
+  with 1.41% VDD and 1.32% VSS. The whole ECO run was not repeated with the
+  corrected points.
 - **Release 1.0** is not made: it waits for the top's ECO to sign off and
   for the clock report to pass on the frozen top.
 
@@ -101,7 +103,7 @@ run that measured it.
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
-| Bench runs on RTL and netlists | all pass | 11 of 11 on RTL; gatesim 22 of 22 at each level | slice run 8, top run 6 |
+| Bench runs on RTL and netlists | all pass | bench 14 of 14 (slice) and 15 of 15 (top); gatesim 22 of 22 at each level | slice run 12, top port-clock run 1 (commit 337b21b) |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
 | Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
 | Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
