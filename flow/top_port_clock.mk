@@ -13,9 +13,18 @@
 # 559.7 ps). Its database is the top as signed off, and the top's ECO starts
 # from it. This file comes after top_repair2.mk and only adds to it, so the
 # earlier stages keep their inputs.
+#
+# Its two further steps serve the project's clock report (flow/eco/
+# port_clock.tcl gives the causes): registers of clk in the top that see it
+# before 485 ps at SS get delay buffers in the same way, and a tree buffer
+# standing more than 30 um outside its loads moves to them. The floor is
+# 14 ps after the slices' earliest read registers (470.9 ps at SS), which
+# the top cannot move; no register of the top lay between 461.2 and 470.9 ps
+# in top port-clock run 1.
 
 ECO_PORT_ARGS = ECO_PORT_CLOCK=clk ECO_PORT_EARLY_PS=40 ECO_PORT_DELAY_PS=25 \
-                ECO_PORT_DELAY_BUFFER=BUFx2_ASAP7_75t_R
+                ECO_PORT_DELAY_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_FLOOR_PS=485 \
+                ECO_CLOCK_MOVE_UM=30
 
 TOP_PORT_OUT     := $(ECO_ROOT)/build/tracery_dwc_port_clock
 TOP_PORT_RESULTS  = $(TOP_PORT_OUT)/results/asap7/tracery_dwc/base
