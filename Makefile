@@ -19,6 +19,8 @@ include flow/top.mk
 include flow/eco.mk
 include flow/top_repair2.mk
 include flow/top_port_clock.mk
+include flow/top_short_repair.mk
+include flow/top_eco2.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk

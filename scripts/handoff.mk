@@ -27,9 +27,9 @@ HANDOFF_RAILS   := VDD VSS
 # configuration. Each can be given on the command line, to hand off a saved
 # copy.
 HANDOFF_RESULTS_slice-frozen ?= $(HANDOFF_ROOT)/build/dwc_slice/results/asap7/dwc_slice/base
-HANDOFF_RESULTS_top-frozen   ?= $(HANDOFF_ROOT)/build/tracery_dwc_port_clock/results/asap7/tracery_dwc/base
+HANDOFF_RESULTS_top-frozen   ?= $(HANDOFF_ROOT)/build/tracery_dwc_short_repair/results/asap7/tracery_dwc/base
 HANDOFF_RESULTS_slice-eco    ?= $(HANDOFF_ROOT)/build/dwc_slice_eco/results/asap7/dwc_slice/base
-HANDOFF_RESULTS_top-eco      ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco/results/asap7/tracery_dwc/base
+HANDOFF_RESULTS_top-eco      ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco2/results/asap7/tracery_dwc/base
 
 HANDOFF_VIEWS_frozen ?= $(HANDOFF_ROOT)/build/tracery_dwc/views
 HANDOFF_VIEWS_eco    ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco/views

@@ -17,7 +17,11 @@ MEMORY_CLOCK_SUFFIX  ?=
 # The frozen top is its repaired database (flow/eco.mk).
 MEMORY_CLOCK_BUILD := $(LEVEL)$(MEMORY_CLOCK_SUFFIX)
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc)
-MEMORY_CLOCK_BUILD := tracery_dwc_port_clock
+MEMORY_CLOCK_BUILD := tracery_dwc_short_repair
+endif
+# The top ECO is its second round (flow/top_eco2.mk).
+ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc_eco)
+MEMORY_CLOCK_BUILD := tracery_dwc_eco2
 endif
 MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(MEMORY_CLOCK_BUILD)/results/asap7/$(LEVEL)/base
 MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock$(MEMORY_CLOCK_SUFFIX)/$(LEVEL)

@@ -45,7 +45,7 @@ signoff-eco: top-eco-final
 	ln -sfn ../signoff/tracery_dwc_eco $(SIGNOFF_ECO_OUT)/tracery_dwc; \
 	$(MAKE) --no-print-directory -k signoff-scripts SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
 	  SCRIPTS_OUT=build/signoff_scripts_eco MEMORY_CLOCK_SUFFIX=_eco \
-	  TOP_FINAL_CHECK=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
+	  TOP_FINAL_CHECK=$(TOP_ECO_SIGNED_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-scripts: signoff-slvt signoff-floorplan signoff-flat-sta signoff-clocks \

@@ -1,0 +1,165 @@
+# ==============================================================================
+# eco_round2.tcl  Second round of the top's kit-update ECO
+# ==============================================================================
+
+# The first round repairs on the frozen database's wires extracted with the
+# updated rules, and re-estimates every net it touches; on top ECO run 3 its
+# own extraction after the route still read -0.1 ps of setup at SS and one
+# pin over the slew limit. The second round is the same repair (eco.tcl) on
+# the first round's routed database, so that it sees the wires the first
+# round drew.
+#
+# It adds one step at its start, for the project's clock report, which holds
+# each stream group's registers within 50 ps of the group's mean arrival (the
+# sign-off command's bound on port registers). On the frozen top the output
+# stream's latest register, u_input_reset/stage2 (a reset synchronizer stage
+# that drives in_ready), sits on a 32-load leaf of the tree's latest branch,
+# 50.0 ps after its group's mean at SS, and the kit update's wire capacitance
+# took it to 51.3 ps on top ECO run 3. Each stream register farther than
+# ECO_STREAM_FAR_PS from its group's mean moves to the nearest leaf of the
+# same clock whose registers see the clock within ECO_STREAM_WINDOW_PS of
+# that mean, if one lies within ECO_STREAM_REACH_UM; the repair that follows
+# mends any hold the move costs. The groups are those of the clock report:
+# registers that the stream inputs reach, and registers that reach the
+# stream outputs. As in port_clock.tcl, the step hooks the repair's first
+# global_route -start_incremental, and the arrivals are read before any
+# change.
+
+proc stream_registers { ports direction } {
+  set registers [dict create]
+  if { $direction == "from" } {
+    set pins [get_fanout -from $ports -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $ports -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell == "" } {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if { $clock_pin == "" } {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+      continue
+    }
+    dict set registers [get_full_name $cell] [list $arrival [sta::sta_to_db_inst $cell]]
+  }
+  return $registers
+}
+
+# Leaves of the clock: nets driven by a buffer that clock registers, with the
+# mean arrival at those registers' clock pins and the driver's place
+proc clock_leaves { block } {
+  array set sum {}
+  array set count {}
+  array set handle {}
+  foreach pin [all_registers -clock [get_clocks $::env(ECO_STREAM_CLOCK)] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" || ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+      continue
+    }
+    set name [get_full_name $net]
+    if { ![info exists sum($name)] } {
+      set sum($name) 0.0
+      set count($name) 0
+      set handle($name) [sta::sta_to_db_net $net]
+    }
+    set sum($name) [expr { $sum($name) + $arrival }]
+    incr count($name)
+  }
+  set leaves {}
+  foreach name [array names sum] {
+    set net $handle($name)
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net [expr { $sum($name) / $count($name) }] $x $y]
+  }
+  return $leaves
+}
+
+proc stream_register_step { block } {
+  set far $::env(ECO_STREAM_FAR_PS)
+  set window $::env(ECO_STREAM_WINDOW_PS)
+  set reach [expr { $::env(ECO_STREAM_REACH_UM) * [$block getDbUnitsPerMicron] }]
+  set microns [$block getDbUnitsPerMicron]
+  set groups [list \
+    "input stream" [stream_registers [get_ports {in_data[*] in_last in_valid out_ready}] from] \
+    "output stream" [stream_registers [get_ports {out_data[*] out_last out_valid in_ready}] to]]
+  set leaves [clock_leaves $block]
+  set moves {}
+  foreach {group registers} $groups {
+    set count [dict size $registers]
+    if { $count == 0 } {
+      utl::error FLW 931 "no $group register found"
+    }
+    set sum 0.0
+    dict for {name entry} $registers {
+      set sum [expr { $sum + [lindex $entry 0] }]
+    }
+    set mean [expr { $sum / $count }]
+    utl::info FLW 932 [format "%s: %d registers, mean clock arrival %.1f ps" $group $count $mean]
+    dict for {name entry} $registers {
+      lassign $entry arrival inst
+      if { abs($arrival - $mean) <= $far } {
+        continue
+      }
+      set clock_iterm [$inst findITerm CLK]
+      set current [$clock_iterm getNet]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance $reach
+      foreach leaf $leaves {
+        lassign $leaf net leaf_arrival leaf_x leaf_y
+        if { $net == $current || abs($leaf_arrival - $mean) > $window } {
+          continue
+        }
+        set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        if { $distance <= $best_distance } {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if { $best == "" } {
+        utl::warn FLW 933 [format "%s: %s at %.1f ps, %.1f ps from the mean, has no leaf within reach" \
+                             $name $group $arrival [expr { $arrival - $mean }]]
+        continue
+      }
+      lappend moves [list $name $group $arrival $mean $clock_iterm $current $best $best_distance]
+    }
+  }
+  foreach move $moves {
+    lassign $move name group arrival mean clock_iterm current best distance
+    lassign $best net leaf_arrival
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    utl::info FLW 934 [format "%s: %s at %.1f ps, %.1f ps from the mean %.1f ps; moved from %s to %s (registers at %.1f ps, driver %.1f um away)" \
+                         $name $group $arrival [expr { $arrival - $mean }] $mean \
+                         [$current getName] [$net getName] $leaf_arrival \
+                         [expr { double($distance) / $microns }]]
+  }
+  utl::info FLW 935 "[llength $moves] stream registers moved to another leaf"
+}
+
+rename global_route eco_round2_global_route
+set ::eco_round2_done 0
+proc global_route { args } {
+  eco_round2_global_route {*}$args
+  if { !$::eco_round2_done && [lsearch -exact $args -start_incremental] >= 0 } {
+    set ::eco_round2_done 1
+    stream_register_step [ord::get_db_block]
+  }
+}
+
+source [file join [file dirname [info script]] eco.tcl]

@@ -1,0 +1,69 @@
+# ==============================================================================
+# top_eco2.mk  Second round of the top's kit-update ECO
+# ==============================================================================
+
+# The first round (top-eco, flow/eco.mk) left -0.1 ps of setup at SS and one
+# pin over the slew limit on its own extraction in top ECO run 3, and the
+# project's clock report would read the output stream's latest register
+# 51.3 ps after its group's mean against 50. The second round runs
+# flow/eco/eco_round2.tcl on the first round's routed database: a step that
+# moves each stream register farther than 40 ps from its group's mean at SS
+# to the nearest leaf (within 60 um) whose registers see the clock within
+# 15 ps of that mean, then the same repair as the first round, with its
+# extraction before and after and the banned-cell check. Its database is
+# the top ECO that sign-off and the hand-off take. This file comes after
+# top_short_repair.mk and only adds to it, so the earlier stages keep their
+# inputs.
+
+ECO_STREAM_ARGS = ECO_STREAM_CLOCK=clk ECO_STREAM_FAR_PS=40 ECO_STREAM_WINDOW_PS=15 \
+                  ECO_STREAM_REACH_UM=60
+
+TOP_ECO2_OUT     := $(ECO_ROOT)/build/tracery_dwc_eco2
+TOP_ECO2_RESULTS  = $(TOP_ECO2_OUT)/results/asap7/tracery_dwc/base
+TOP_ECO2_STAMPS   = $(TOP_ECO2_OUT)/stamps
+TOP_ECO2_LOGS     = $(TOP_ECO2_OUT)/stage_logs
+
+TOP_ECO2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO2_OUT) \
+                TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(TOP_ECO_ARGS) $(ECO_STREAM_ARGS)
+
+TOP_ECO2_INPUTS = $(ECO_MK_DIR)/top_eco2.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
+                  $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
+                  $(TOP_ECO_STAMPS)/final $(KIT_UPDATE_FILES) \
+                  $(ECO_DIR)/eco_round2.tcl $(ECO_DIR)/eco.tcl $(ECO_DIR)/wire_type.tcl \
+                  $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl $(ECO_DIR)/extract.tcl \
+                  $(ECO_DIR)/top_rc.tcl $(ECO_DIR)/check_eco.py
+TOP_ECO2_FINAL_INPUTS = $(ECO_MK_DIR)/top_eco2.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
+                        $(TOP_ECO2_STAMPS)/eco $(SLICE_ECO_STAMPS)/final $(KIT_UPDATE_FILES) \
+                        $(ECO_DIR)/top_rc.tcl
+
+# eco.mk's eco_stage, with eco_round2.tcl in place of eco.tcl
+eco2_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
+               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_before run \
+             && $(1) ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
+               RUN_SCRIPT=$(ECO_DIR)/eco_round2.tcl RUN_LOG_NAME_STEM=eco run \
+             && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb \
+               RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_after run \
+             && $(ECO_CHECK) --start $(2)/6_final.odb --eco $(3)/6_1_fill.odb \
+               --banned $(4)
+
+# The top ECO as signed off and handed over
+TOP_ECO_SIGNED_RESULTS = $(TOP_ECO2_RESULTS)
+
+.PHONY: top-eco2 top-eco2-final
+
+top-eco2: top-eco-final
+	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO2_STAMPS)/eco $(TOP_ECO2_LOGS)/eco.log \
+	  "$(TOP_ECO2_INPUTS)" '$(TOP_ECO_ARGS) $(ECO_STREAM_ARGS)' \
+	  "$(TOP_ECO2_RESULTS)/6_1_fill.odb $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/eco_summary.json" \
+	  bash -c '$(call eco2_stage,$(TOP_ECO2_ORFS),$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),$(KIT_UPDATE_DONT_USE))'
+
+top-eco2-final: top-eco2
+	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO2_STAMPS)/final $(TOP_ECO2_LOGS)/final.log \
+	  "$(TOP_ECO2_FINAL_INPUTS)" '$(TOP_ECO_ARGS) $(ECO_STREAM_ARGS)' \
+	  "$(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.v $(TOP_ECO2_RESULTS)/6_final.spef $(TOP_ECO2_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/6_final.gds" \
+	  bash -c '$(TOP_ECO2_ORFS) ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds do-6_report do-gds \
+	           && cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc'
+
+signoff-eco: top-eco2-final

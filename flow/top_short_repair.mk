@@ -1,0 +1,56 @@
+# ==============================================================================
+# top_short_repair.mk  Shorts of the top after its port-clock stage
+# ==============================================================================
+
+# Sign-off of top port-clock run 2 failed its layout trace on one short on
+# M2, between a clock wire that the stage's route held fixed and the output
+# of a hold buffer placed under it; the stage's router had reported none.
+# This stage runs flow/eco/short_repair.tcl on that routed database: the
+# router's rule check over the whole die, a reroute of the nets at each
+# short with the marked tracks closed and every other clock wire held, and
+# the check once more, which must find no short. Its database is the top as
+# signed off, and the top's ECO starts from it. This file comes after
+# top_port_clock.mk and only adds to it, so the earlier stages keep their
+# inputs.
+
+TOP_SHORT_OUT     := $(ECO_ROOT)/build/tracery_dwc_short_repair
+TOP_SHORT_RESULTS  = $(TOP_SHORT_OUT)/results/asap7/tracery_dwc/base
+TOP_SHORT_STAMPS   = $(TOP_SHORT_OUT)/stamps
+TOP_SHORT_LOGS     = $(TOP_SHORT_OUT)/stage_logs
+
+TOP_SHORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_SHORT_OUT) \
+                 TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                 $(TOP_REPAIR_ARGS)
+
+TOP_SHORT_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
+                   $(TOP_MK_DIR)/tracery_dwc/late_stages.mk \
+                   $(TOP_PORT_STAMPS)/final $(ECO_DIR)/short_repair.tcl $(ECO_DIR)/wire_type.tcl \
+                   $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl
+TOP_SHORT_FINAL_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
+                         $(TOP_SHORT_STAMPS)/repair $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl \
+                         $(TOP_COMMON)/set_rc.tcl $(SLICE_STAMPS)/final
+
+# The top as signed off and handed over, and the start of the top's ECO
+TOP_SIGNED_RESULTS = $(TOP_SHORT_RESULTS)
+TOP_SIGNED_STAMP   = $(TOP_SHORT_STAMPS)/final
+
+.PHONY: top-short-repair top-short-repair-final
+
+top-short-repair: top-port-clock-final
+	$(FLOW_COMMON)/run_stage.sh $(TOP_SHORT_STAMPS)/repair $(TOP_SHORT_LOGS)/repair.log \
+	  "$(TOP_SHORT_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_SHORT_RESULTS)/6_1_fill.odb $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/short_repair.json" \
+	  bash -c '$(TOP_SHORT_ORFS) ECO_START_ODB=$(TOP_PORT_RESULTS)/6_final.odb \
+	             ECO_START_SDC=$(TOP_PORT_RESULTS)/6_final.sdc \
+	             RUN_SCRIPT=$(ECO_DIR)/short_repair.tcl RUN_LOG_NAME_STEM=short_repair run'
+
+top-short-repair-final: top-short-repair
+	$(FLOW_COMMON)/run_stage.sh $(TOP_SHORT_STAMPS)/final $(TOP_SHORT_LOGS)/final.log \
+	  "$(TOP_SHORT_FINAL_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_SHORT_RESULTS)/6_final.odb $(TOP_SHORT_RESULTS)/6_final.v $(TOP_SHORT_RESULTS)/6_final.spef $(TOP_SHORT_RESULTS)/6_final.sdc $(TOP_SHORT_RESULTS)/6_final.gds" \
+	  bash -c '$(TOP_SHORT_ORFS) ADDITIONAL_GDS=$(TOP_SLICE_GDS) do-6_report do-gds \
+	           && cp $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/6_final.sdc'
+
+top-eco: top-short-repair-final
+signoff: top-short-repair-final

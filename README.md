@@ -200,7 +200,8 @@ between slices, and no banned cell after the ECO.
 | `make kit-update` | writes the updated kit files (banned cells, layer RC, extraction rules) into `build/kit_update` and checks them |
 | `make top-repair-final` | the post-route repair of the routed top with the installed kit (tie cells split, slew at a 20% margin with buffers from `BUFx4` up, setup by sizing, hold to 12 ps; clock wires held fixed and new wires kept off the wide trunk while routing; the stage fails on an open load), written to GDS in `build/tracery_dwc_repair` |
 | `make top-repair2-final` | a second round of the same repair on that routed database, in `build/tracery_dwc_repair2` |
-| `make top-port-clock-final` | the same repair once more, led by a step that delays the clock of each port register of `clk` more than 40 ps before the port registers' mean, in `build/tracery_dwc_port_clock`; this is the frozen top that sign-off, the hand-off and the top ECO take |
+| `make top-port-clock-final` | the same repair once more, led by three steps on the clock: each port register of `clk` more than 40 ps before the port registers' mean, and each register of the top that sees `clk` before 485 ps at SS, gets its clock through delay buffers, and a tree buffer standing more than 30 um outside its loads moves to their centroid; in `build/tracery_dwc_port_clock` |
+| `make top-short-repair-final` | the router's rule check over the whole routed top, a reroute of the nets at each short (clock nets included) with every other clock wire held, and the check once more, which must find no short; in `build/tracery_dwc_short_repair`, the frozen top that sign-off, the hand-off and the top ECO take |
 | `make slice-eco-final`, `make top-eco-final` | the kit-update ECO of each frozen routed level; `make slice-eco-views` writes the ECO slice's views |
 | `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, SDC and sign-off reports of every level into `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
