@@ -9,14 +9,17 @@
 # flow/eco/eco_round2.tcl on the first round's routed database: a step that
 # moves each stream register farther than 40 ps from its group's mean at SS
 # to the nearest leaf (within 60 um) whose registers see the clock within
-# 15 ps of that mean, then the same repair as the first round, with its
-# extraction before and after and the banned-cell check. Its database is
+# 15 ps of that mean, and a step that sizes up each clock buffer whose
+# register clock pins see more than 62 ps of slew at SS (the clock slew was
+# 60.3 ps at TT against 60 on run 3), then the same repair as the first
+# round, with its extraction before and after and the banned-cell check.
+# Its database is
 # the top ECO that sign-off and the hand-off take. This file comes after
 # top_short_repair.mk and only adds to it, so the earlier stages keep their
 # inputs.
 
 ECO_STREAM_ARGS = ECO_STREAM_CLOCK=clk ECO_STREAM_FAR_PS=40 ECO_STREAM_WINDOW_PS=15 \
-                  ECO_STREAM_REACH_UM=60
+                  ECO_STREAM_REACH_UM=60 ECO_CLOCK_SLEW_SS_PS=62
 
 TOP_ECO2_OUT     := $(ECO_ROOT)/build/tracery_dwc_eco2
 TOP_ECO2_RESULTS  = $(TOP_ECO2_OUT)/results/asap7/tracery_dwc/base

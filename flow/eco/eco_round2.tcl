@@ -24,6 +24,17 @@
 # stream outputs. As in port_clock.tcl, the step hooks the repair's first
 # global_route -start_incremental, and the arrivals are read before any
 # change.
+#
+# A second step serves the sign-off command's clock slew limit, 60 ps at TT
+# at every clock pin. On the frozen top the worst clock pin,
+# g_link[0].u_link/result_data[26], sees 56.7 ps at TT and 66.9 ps at SS at
+# the end of a 22-load leaf, and the kit update took it to 60.3 ps at TT on
+# top ECO run 3. The session times SS and FF only, so the limit is held at
+# SS: each buffer that drives a clock net with a register clock pin slower
+# than ECO_CLOCK_SLEW_SS_PS at SS takes the next larger buffer of its
+# family (BUFx4, BUFx8, BUFx12f, BUFx16f), which the repair then legalizes
+# and routes. The bound is 62 ps: the TT limit over the ratio of TT to SS
+# slew on that pin (0.85) gives 70.6 ps, less 8.6 ps of margin.
 
 proc stream_registers { ports direction } {
   set registers [dict create]
@@ -152,13 +163,65 @@ proc stream_register_step { block } {
   utl::info FLW 935 "[llength $moves] stream registers moved to another leaf"
 }
 
+# Drivers of clock nets with a register clock pin over the bound at SS, read
+# before any change
+proc slow_clock_drivers { block } {
+  set bound $::env(ECO_CLOCK_SLEW_SS_PS)
+  set drivers [dict create]
+  foreach pin [all_registers -clock [get_clocks $::env(ECO_STREAM_CLOCK)] -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if { ![string is double -strict $slew] || $slew <= $bound } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set name [[$iterm getInst] getName]
+        if { ![dict exists $drivers $name] || [dict get $drivers $name] < $slew } {
+          dict set drivers $name $slew
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+proc clock_slew_step { block drivers } {
+  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f}
+  set resized 0
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix] } {
+      utl::warn FLW 936 [format "%s (%s): clock pins at %.1f ps at SS, no buffer to size up" $name $master $slew]
+      continue
+    }
+    set index [lsearch -exact $ladder $size]
+    if { $index < 0 || $index == [llength $ladder] - 1 } {
+      utl::warn FLW 936 [format "%s (%s): clock pins at %.1f ps at SS, no larger buffer" $name $master $slew]
+      continue
+    }
+    set larger [[ord::get_db] findMaster "[lindex $ladder [expr { $index + 1 }]]_$suffix"]
+    if { $larger == "NULL" } {
+      utl::error FLW 937 "no cell [lindex $ladder [expr { $index + 1 }]]_$suffix"
+    }
+    $inst swapMaster $larger
+    utl::info FLW 938 [format "%s: clock pins at %.1f ps at SS, %s now %s" $name $slew $master [$larger getName]]
+    incr resized
+  }
+  utl::info FLW 939 "$resized clock buffers sized up for the clock slew"
+}
+
 rename global_route eco_round2_global_route
 set ::eco_round2_done 0
 proc global_route { args } {
   eco_round2_global_route {*}$args
   if { !$::eco_round2_done && [lsearch -exact $args -start_incremental] >= 0 } {
     set ::eco_round2_done 1
-    stream_register_step [ord::get_db_block]
+    set block [ord::get_db_block]
+    set slow_leaves [slow_clock_drivers $block]
+    stream_register_step $block
+    clock_slew_step $block $slow_leaves
   }
 }
 
