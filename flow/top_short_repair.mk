@@ -8,10 +8,15 @@
 # This stage runs flow/eco/short_repair.tcl on that routed database: the
 # router's rule check over the whole die, a reroute of the nets at each
 # short with the marked tracks closed and every other clock wire held, and
-# the check once more, which must find no short. Its database is the top as
+# the check once more, which must find no short; a held clock wire that
+# the route changed fails it too. Its database is the top as
 # signed off, and the top's ECO starts from it. This file comes after
 # top_port_clock.mk and only adds to it, so the earlier stages keep their
 # inputs.
+
+# Five router passes: the two nets need few, and each pass works through the
+# whole die's markers (run 1 took 46 minutes for 30).
+TOP_SHORT_ARGS = $(TOP_REPAIR_ARGS) SHORT_REPAIR_END_ITERATION=5
 
 TOP_SHORT_OUT     := $(ECO_ROOT)/build/tracery_dwc_short_repair
 TOP_SHORT_RESULTS  = $(TOP_SHORT_OUT)/results/asap7/tracery_dwc/base
@@ -21,7 +26,7 @@ TOP_SHORT_LOGS     = $(TOP_SHORT_OUT)/stage_logs
 TOP_SHORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_SHORT_OUT) \
                  TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
-                 $(TOP_REPAIR_ARGS)
+                 $(TOP_SHORT_ARGS)
 
 TOP_SHORT_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
                    $(TOP_MK_DIR)/tracery_dwc/late_stages.mk \
@@ -39,7 +44,7 @@ TOP_SIGNED_STAMP   = $(TOP_SHORT_STAMPS)/final
 
 top-short-repair: top-port-clock-final
 	$(FLOW_COMMON)/run_stage.sh $(TOP_SHORT_STAMPS)/repair $(TOP_SHORT_LOGS)/repair.log \
-	  "$(TOP_SHORT_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_SHORT_INPUTS)" '$(TOP_SHORT_ARGS)' \
 	  "$(TOP_SHORT_RESULTS)/6_1_fill.odb $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/short_repair.json" \
 	  bash -c '$(TOP_SHORT_ORFS) ECO_START_ODB=$(TOP_PORT_RESULTS)/6_final.odb \
 	             ECO_START_SDC=$(TOP_PORT_RESULTS)/6_final.sdc \
@@ -47,7 +52,7 @@ top-short-repair: top-port-clock-final
 
 top-short-repair-final: top-short-repair
 	$(FLOW_COMMON)/run_stage.sh $(TOP_SHORT_STAMPS)/final $(TOP_SHORT_LOGS)/final.log \
-	  "$(TOP_SHORT_FINAL_INPUTS)" '$(TOP_REPAIR_ARGS)' \
+	  "$(TOP_SHORT_FINAL_INPUTS)" '$(TOP_SHORT_ARGS)' \
 	  "$(TOP_SHORT_RESULTS)/6_final.odb $(TOP_SHORT_RESULTS)/6_final.v $(TOP_SHORT_RESULTS)/6_final.spef $(TOP_SHORT_RESULTS)/6_final.sdc $(TOP_SHORT_RESULTS)/6_final.gds" \
 	  bash -c '$(TOP_SHORT_ORFS) ADDITIONAL_GDS=$(TOP_SLICE_GDS) do-6_report do-gds \
 	           && cp $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/6_final.sdc'

@@ -86,16 +86,11 @@ if { $shorts_before > 0 } {
   set nets [lsort -unique $nets]
   utl::info FLW 978 "nets at the shorts: [join [lmap net $nets { $net getName }] { }]"
 
-  # Clock wires away from the shorts are held, as in the repair.
-  set fixed_clock_nets {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL"
-         && [lsearch -exact $nets $net] < 0 } {
-      set_wire_type $net FIXED
-      lappend fixed_clock_nets $net
-    }
-  }
-
+  # As in the repair, the wires come off first, and then every clock wire
+  # left is held fixed. Run 1 of this stage held them before the incremental
+  # global route began, and its detailed route then moved the clock trunk
+  # net clock_fork_0_net and left it partly open (sign-off's parasitics
+  # check).
   global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
@@ -104,11 +99,24 @@ if { $shorts_before > 0 } {
       lappend rerouted [$net getName]
     }
   }
+  set fixed_clock_nets {}
+  array set held_entries {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
+      set_wire_type $net FIXED
+      lappend fixed_clock_nets $net
+      set held_entries($net) [wire_entries [$net getWire]]
+    }
+  }
+  utl::info FLW 949 "[llength $fixed_clock_nets] clock nets held fixed"
   global_route -end_incremental
 
   set drc_report $reports/short_route_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1]
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # The router works through every marker of the die in each pass (run 1
+  # took 46 minutes for 30 passes over 285 markers that the sign-off command
+  # counts as a stock block's), so the passes are SHORT_REPAIR_END_ITERATION.
+  lappend route_args -droute_end_iter $::env(SHORT_REPAIR_END_ITERATION)
   set keepouts [add_wide_keepouts $block]
   set keepouts [concat $keepouts [add_block_edge_keepouts $block {dwc_slice}]]
   set mark_keepouts [add_mark_keepouts $block $reports/shorts_before.rpt]
@@ -119,6 +127,16 @@ if { $shorts_before > 0 } {
   set route_drc [route_violations $drc_report]
   set route_drc [reroute_marked_nets $block $drc_report $route_args $fixed_clock_nets 2]
   remove_keepouts $keepouts
+  # A held clock wire that the route changed fails the stage.
+  set moved_clock_nets {}
+  foreach net $fixed_clock_nets {
+    if { [$net getWire] == "NULL" || [wire_entries [$net getWire]] != $held_entries($net) } {
+      lappend moved_clock_nets [$net getName]
+    }
+  }
+  if { [llength $moved_clock_nets] } {
+    utl::error FLW 928 "the route changed held clock wires: [join $moved_clock_nets { }]"
+  }
   foreach net $fixed_clock_nets {
     set_wire_type $net ROUTED
   }

@@ -1,40 +1,36 @@
 # ==============================================================================
-# eco_round2.tcl  Second round of the top's kit-update ECO
+# top_eco_clock.tcl  Kit-update ECO of the top, led by two clock steps
 # ==============================================================================
 
-# The first round repairs on the frozen database's wires extracted with the
-# updated rules, and re-estimates every net it touches; on top ECO run 3 its
-# own extraction after the route still read -0.1 ps of setup at SS and one
-# pin over the slew limit. The second round is the same repair (eco.tcl) on
-# the first round's routed database, so that it sees the wires the first
-# round drew.
+# This script runs the kit-update repair (eco.tcl) unchanged, and adds two
+# steps at its start. As in port_clock.tcl, they hook the repair's first
+# global_route -start_incremental, and every arrival and slew they use is
+# read before any change.
 #
-# It adds one step at its start, for the project's clock report, which holds
-# each stream group's registers within 50 ps of the group's mean arrival (the
-# sign-off command's bound on port registers). On the frozen top the output
-# stream's latest register, u_input_reset/stage2 (a reset synchronizer stage
-# that drives in_ready), sits on a 32-load leaf of the tree's latest branch,
-# 50.0 ps after its group's mean at SS, and the kit update's wire capacitance
-# took it to 51.3 ps on top ECO run 3. Each stream register farther than
+# Stream registers. The project's clock report holds each stream group's
+# registers within 50 ps of the group's mean arrival (the sign-off command's
+# bound on port registers). On the frozen top the output stream's latest
+# register, u_input_reset/stage2 (a reset synchronizer stage that drives
+# in_ready), sits on a 32-load leaf of the tree's latest branch, 50.0 ps
+# after its group's mean at SS, and the kit update's wire capacitance took
+# it to 51.3 ps on top ECO run 3. Each stream register farther than
 # ECO_STREAM_FAR_PS from its group's mean moves to the nearest leaf of the
 # same clock whose registers see the clock within ECO_STREAM_WINDOW_PS of
 # that mean, if one lies within ECO_STREAM_REACH_UM; the repair that follows
 # mends any hold the move costs. The groups are those of the clock report:
 # registers that the stream inputs reach, and registers that reach the
-# stream outputs. As in port_clock.tcl, the step hooks the repair's first
-# global_route -start_incremental, and the arrivals are read before any
-# change.
+# stream outputs.
 #
-# A second step serves the sign-off command's clock slew limit, 60 ps at TT
-# at every clock pin. On the frozen top the worst clock pin,
-# g_link[0].u_link/result_data[26], sees 56.7 ps at TT and 66.9 ps at SS at
-# the end of a 22-load leaf, and the kit update took it to 60.3 ps at TT on
-# top ECO run 3. The session times SS and FF only, so the limit is held at
-# SS: each buffer that drives a clock net with a register clock pin slower
-# than ECO_CLOCK_SLEW_SS_PS at SS takes the next larger buffer of its
-# family (BUFx4, BUFx8, BUFx12f, BUFx16f), which the repair then legalizes
-# and routes. The bound is 62 ps: the TT limit over the ratio of TT to SS
-# slew on that pin (0.85) gives 70.6 ps, less 8.6 ps of margin.
+# Clock slew. The sign-off command holds every clock pin to 60 ps of slew at
+# TT. On the frozen top the worst clock pin, g_link[0].u_link/result_data[26],
+# sees 56.7 ps at TT and 66.9 ps at SS at the end of a 22-load leaf, and the
+# kit update took it to 60.3 ps at TT on top ECO run 3. The session times SS
+# and FF only, so the limit is held at SS: each buffer that drives a clock
+# net with a register clock pin slower than ECO_CLOCK_SLEW_SS_PS at SS takes
+# the next larger buffer of its family (BUFx4, BUFx8, BUFx12f, BUFx16f),
+# which the repair then legalizes and routes. The bound is 62 ps: the TT
+# limit over the ratio of TT to SS slew on that pin (0.85) gives 70.6 ps,
+# less 8.6 ps of margin.
 
 proc stream_registers { ports direction } {
   set registers [dict create]
@@ -212,12 +208,12 @@ proc clock_slew_step { block drivers } {
   utl::info FLW 939 "$resized clock buffers sized up for the clock slew"
 }
 
-rename global_route eco_round2_global_route
-set ::eco_round2_done 0
+rename global_route eco_clock_global_route
+set ::eco_clock_done 0
 proc global_route { args } {
-  eco_round2_global_route {*}$args
-  if { !$::eco_round2_done && [lsearch -exact $args -start_incremental] >= 0 } {
-    set ::eco_round2_done 1
+  eco_clock_global_route {*}$args
+  if { !$::eco_clock_done && [lsearch -exact $args -start_incremental] >= 0 } {
+    set ::eco_clock_done 1
     set block [ord::get_db_block]
     set slow_leaves [slow_clock_drivers $block]
     stream_register_step $block
