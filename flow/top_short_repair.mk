@@ -14,9 +14,10 @@
 # top_port_clock.mk and only adds to it, so the earlier stages keep their
 # inputs.
 
-# Five router passes: the two nets need few, and each pass works through the
-# whole die's markers (run 1 took 46 minutes for 30).
-TOP_SHORT_ARGS = $(TOP_REPAIR_ARGS) SHORT_REPAIR_END_ITERATION=5
+# One router pass: the two nets need few, and each pass works through the
+# whole die's markers (run 1 took 46 minutes for 30, run 2 10 minutes for
+# each of its first two).
+TOP_SHORT_ARGS = $(TOP_REPAIR_ARGS) SHORT_REPAIR_END_ITERATION=1
 
 TOP_SHORT_OUT     := $(ECO_ROOT)/build/tracery_dwc_short_repair
 TOP_SHORT_RESULTS  = $(TOP_SHORT_OUT)/results/asap7/tracery_dwc/base

@@ -115,7 +115,8 @@ if { $shorts_before > 0 } {
   set route_args [list -output_drc $drc_report -verbose 1]
   # The router works through every marker of the die in each pass (run 1
   # took 46 minutes for 30 passes over 285 markers that the sign-off command
-  # counts as a stock block's), so the passes are SHORT_REPAIR_END_ITERATION.
+  # counts as a stock block's, and run 2's first two passes 10 minutes
+  # each), so the passes are SHORT_REPAIR_END_ITERATION.
   lappend route_args -droute_end_iter $::env(SHORT_REPAIR_END_ITERATION)
   set keepouts [add_wide_keepouts $block]
   set keepouts [concat $keepouts [add_block_edge_keepouts $block {dwc_slice}]]
@@ -124,8 +125,12 @@ if { $shorts_before > 0 } {
   foreach keepout $mark_keepouts {
     odb::dbObstruction_destroy $keepout
   }
+  # The router's marks left after its passes are counted, not chased: the
+  # die holds 285 markers before the stage, of the classes the sign-off
+  # command counts as a stock block's, and the reroute rounds of the repair
+  # would take up every signal net named at one. What the stage answers for
+  # is checked after it: no short, and no held clock wire changed.
   set route_drc [route_violations $drc_report]
-  set route_drc [reroute_marked_nets $block $drc_report $route_args $fixed_clock_nets 2]
   remove_keepouts $keepouts
   # A held clock wire that the route changed fails the stage.
   set moved_clock_nets {}
