@@ -36,7 +36,7 @@ signoff: slice-final top-repair-final
 
 # The ECO runs keep the command's own folder names, and the project's checks
 # read them through links under the names the frozen runs use.
-signoff-eco: top-eco-final
+signoff-eco: slice-eco-final
 	@status=0; \
 	$(SIGNOFF) run signoff/dwc_slice_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/tracery_dwc_eco.toml || status=1; \
