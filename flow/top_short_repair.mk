@@ -7,9 +7,10 @@
 # of a hold buffer placed under it; the stage's router had reported none.
 # This stage is the post-route repair once more on that routed database,
 # led by the step of flow/eco/short_repair.tcl: the router's rule check over
-# the whole die, and each cell that drives a signal net at a short placed
-# two rows higher for the legalizer and the repair's route; after the
-# repair the check runs again and must find no short. Its database is the
+# the whole die (flow/eco/short_check.tcl, in a session of its own), and
+# each cell that drives a signal net at a short placed two rows higher for
+# the legalizer and the repair's route; after the repair the check runs
+# again and must find no short. Its database is the
 # top as signed off, and the top's ECO starts from it. This file comes
 # after top_port_clock.mk and only adds to it, so the earlier stages keep
 # their inputs.
@@ -29,7 +30,7 @@ TOP_SHORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_SHORT_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
                    $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                    $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl \
-                   $(TOP_PORT_STAMPS)/final $(ECO_DIR)/short_repair.tcl $(ECO_DIR)/eco.tcl \
+                   $(TOP_PORT_STAMPS)/final $(ECO_DIR)/short_repair.tcl $(ECO_DIR)/short_check.tcl $(ECO_DIR)/eco.tcl \
                    $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl \
                    $(ECO_DIR)/extract.tcl $(ECO_DIR)/check_eco.py
 TOP_SHORT_FINAL_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
@@ -43,10 +44,14 @@ TOP_SIGNED_STAMP   = $(TOP_SHORT_STAMPS)/final
 # The stage of eco.mk's eco_stage, with short_repair.tcl in place of eco.tcl
 short_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
                 RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_before run \
+              && $(1) SHORT_CHECK_LABEL=before SHORT_CHECK_ODB=$(2)/6_final.odb \
+                RUN_SCRIPT=$(ECO_DIR)/short_check.tcl RUN_LOG_NAME_STEM=short_check_before run \
               && $(1) ECO_START_ODB=$(2)/6_final.odb ECO_START_SDC=$(2)/6_final.sdc \
                 RUN_SCRIPT=$(ECO_DIR)/short_repair.tcl RUN_LOG_NAME_STEM=eco run \
               && $(1) ECO_LABEL=after ECO_ODB=$(3)/6_1_fill.odb \
                 RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM=eco_after run \
+              && $(1) SHORT_CHECK_LABEL=after SHORT_CHECK_ODB=$(3)/6_1_fill.odb SHORT_CHECK_FAIL=1 \
+                RUN_SCRIPT=$(ECO_DIR)/short_check.tcl RUN_LOG_NAME_STEM=short_check_after run \
               && $(ECO_CHECK) --start $(2)/6_final.odb --eco $(3)/6_1_fill.odb \
                 --banned $(4)
 
@@ -55,7 +60,7 @@ short_stage = $(1) ECO_LABEL=before ECO_ODB=$(2)/6_final.odb \
 top-short-repair: top-port-clock-final
 	$(FLOW_COMMON)/run_stage.sh $(TOP_SHORT_STAMPS)/repair $(TOP_SHORT_LOGS)/repair.log \
 	  "$(TOP_SHORT_INPUTS)" '$(TOP_SHORT_ARGS)' \
-	  "$(TOP_SHORT_RESULTS)/6_1_fill.odb $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/eco_summary.json $(TOP_SHORT_RESULTS)/short_repair.json" \
+	  "$(TOP_SHORT_RESULTS)/6_1_fill.odb $(TOP_SHORT_RESULTS)/6_1_fill.sdc $(TOP_SHORT_RESULTS)/eco_summary.json" \
 	  bash -c '$(call short_stage,$(TOP_SHORT_ORFS),$(TOP_PORT_RESULTS),$(TOP_SHORT_RESULTS),$(TOP_REPAIR_BANNED))'
 
 top-short-repair-final: top-short-repair

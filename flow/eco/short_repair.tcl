@@ -22,47 +22,13 @@
 # whole die, and for each short, each cell that drives a signal net at the
 # short is replaced by the same cell SHORT_SHIFT_ROWS rows higher, so that
 # the legalizer finds it a place off the clock wire and the repair routes its
-# nets afresh. After the repair has written its database, the rule check
-# runs once more, and a short left fails the stage.
+# nets afresh. The rule check itself (short_check.tcl) runs in sessions of
+# its own, before the repair and after it: run 4 ran it in the repair's
+# session, and the repair's route then left the trunk net clock_fork_0_net
+# open, as the stage's own route had in runs 1 and 3; the router's check
+# loads the design into the router ahead of the route.
 
 source [file join [file dirname [info script]] route_cleanup.tcl]
-
-# The router's rule check over the whole die. The shorts among its marks are
-# written to SHORTS in the router's report form, and counted.
-proc check_shorts { report shorts } {
-  drt::check_drc -output_file $report -marker_name short_check
-  if { ![file exists $report] } {
-    utl::error FLW 956 "the rule check wrote no report $report"
-  }
-  set input [open $report]
-  set records {}
-  set record ""
-  foreach line [split [read $input] "\n"] {
-    if { [string match "violation type:*" $line] } {
-      if { $record ne "" } {
-        lappend records $record
-      }
-      set record "$line\n"
-    } elseif { $record ne "" && [string trim $line] ne "" } {
-      append record "$line\n"
-    }
-  }
-  if { $record ne "" } {
-    lappend records $record
-  }
-  close $input
-  set output [open $shorts w]
-  set count 0
-  foreach record $records {
-    if { [string match "violation type: Short*" $record] } {
-      puts -nonewline $output $record
-      incr count
-    }
-  }
-  close $output
-  utl::info FLW 977 "rule check: [llength $records] marks, $count shorts"
-  return $count
-}
 
 # The report escapes a name's slashes and brackets, which the database may
 # hold escaped or not, so each spelling is tried.
@@ -79,7 +45,11 @@ proc find_marked_net { block name } {
 
 proc short_step { block } {
   set reports $::env(REPORTS_DIR)
-  set ::shorts_before [check_shorts $reports/short_check_before.rpt $reports/shorts_before.rpt]
+  if { ![file exists $reports/shorts_before.rpt] } {
+    utl::error FLW 956 "no report $reports/shorts_before.rpt of the check before the repair"
+  }
+  set ::shorts_before [route_violations $reports/shorts_before.rpt]
+  utl::info FLW 977 "$::shorts_before shorts in $reports/shorts_before.rpt"
   if { $::shorts_before == 0 } {
     return
   }
@@ -140,13 +110,3 @@ proc global_route { args } {
 }
 
 source [file join [file dirname [info script]] eco.tcl]
-
-set shorts_after [check_shorts $::env(REPORTS_DIR)/short_check_after.rpt \
-                    $::env(REPORTS_DIR)/shorts_after.rpt]
-set figures [open $::env(RESULTS_DIR)/short_repair.json w]
-puts $figures [format "{\n  \"shorts_before\": %d,\n  \"shorts_after\": %d\n}" \
-                 $::shorts_before $shorts_after]
-close $figures
-if { $shorts_after > 0 } {
-  utl::error FLW 928 "$shorts_after shorts are left after the repair"
-}
