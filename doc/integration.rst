@@ -230,16 +230,14 @@ FF      340          +/- 30 ps   310 to 370
 Insertion and skew are measured on the sign-off runs by
 ``scripts/clock_report.tcl`` (``make signoff-clocks``), in flat timing of
 both levels. The measured figures of each state are given in the following
-table, in ps. The frozen figures come from top port-clock run 1, the last of
-the post-route stages on top run 12 with slice run 12 (commit 337b21b). The
-post-route stages hold every clock wire as it is, apart from the three
-buffers that top port-clock run 1 adds to one port register's clock. TT is
-not part of the script's corners, and the script was not run on the ECO
-top. The
-skew fails the 100 ps target at both corners, and the latest register is
-24.9 ps over the 570 ps reserve at SS: the earliest register,
-``g_link[1].u_link/cfg_rdata[22]``, hangs on the branch of the tree that
-feeds the clock gates (section 10).
+table, in ps. The frozen figures come from the sign-off run of top
+port-clock run 2 (commit 41b62de), whose clock steps delay the 41 earliest
+registers of the top and move one misplaced tree buffer to its leaves; the
+short repair that follows it moves one hold buffer and touches no clock
+wire. TT is not part of the script's corners, and the script has not run
+on a top ECO built from this frozen top. On top port-clock run 1, before
+those steps, the skew was 231.3 ps at SS and 159.7 ps at FF and the latest
+register 594.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +252,11 @@ feeds the clock gates (section 10).
      - Skew across the hierarchy
    * - frozen
      - SS
-     - 531.7
-     - 515.1
+     - 531.2
+     - 514.6
      - 50.0 (output group)
-     - 594.9
-     - 231.3 (fails)
+     - 565.2
+     - 83.7
    * - frozen
      - TT
      - not run
@@ -268,11 +266,11 @@ feeds the clock gates (section 10).
      - not run
    * - frozen
      - FF
-     - 351.1
-     - 339.1
+     - 350.6
+     - 338.6
      - 38.6 (output group)
-     - 400.9
-     - 159.7 (fails)
+     - 377.5
+     - 68.5
    * - ECO
      - SS
      - not run
@@ -411,7 +409,7 @@ The shares and the measured drop are given in the following table.
      - 0.134% VDD, 0.138% VSS (slice ECO run 8)
    * - bumps to slice pins and top cells
      - 2.1%
-     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock run 1)
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock runs 1 and 2)
      - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top ECO run 3, IR check
        run alone)
    * - total per rail
@@ -489,14 +487,14 @@ to ``build/``. Each can be given on make's command line
 (``HANDOFF_RESULTS_<configuration>``, ``HANDOFF_VIEWS_<state>``,
 ``HANDOFF_RUN_<configuration>``).
 
-=============  ==================================================  =========================  ===========================
-Configuration  Routed results                                      Slice views                Sign-off run
-=============  ==================================================  =========================  ===========================
-slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``          ``tracery_dwc/views``      ``signoff/dwc_slice``
-top-frozen     ``tracery_dwc_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc/views``  ``signoff/tracery_dwc``
-slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``      ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
-top-eco        ``tracery_dwc_eco/results/asap7/tracery_dwc/base``  ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
-=============  ==================================================  =========================  ===========================
+=============  ===========================================================  =========================  ===========================
+Configuration  Routed results                                               Slice views                Sign-off run
+=============  ===========================================================  =========================  ===========================
+slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``                   ``tracery_dwc/views``      ``signoff/dwc_slice``
+top-frozen     ``tracery_dwc_short_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc/views``      ``signoff/tracery_dwc``
+slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``               ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
+top-eco        ``tracery_dwc_eco_clock/results/asap7/tracery_dwc/base``     ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
+=============  ===========================================================  =========================  ===========================
 
 The files of one configuration are given in the following table, with
 DESIGN standing for ``dwc_slice`` or ``tracery_dwc``, MODE for ``func`` or
@@ -561,17 +559,14 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Skew across the hierarchy   231.3 ps at SS and 159.7 ps at FF against 100 ps:
-                            ``g_link[1].u_link/cfg_rdata[22]`` is clocked
-                            from the clock gates' branch at 344.7 ps
-                            at SS (top port-clock run 1)
-Insertion reserve           594.9 ps at SS, within 600 ps and 24.9 ps over
-                            the 570 ps kept for the kit update (top
-                            port-clock run 1)
-Stream port registers       the output group's farthest register is 50.0 ps
-                            from its mean at SS, at the limit
-Top ECO                     setup -0.137 ps at SS, 1 slew pin, clock slew
-                            60.3 ps at TT (top ECO run 3); signoff/pending
+Stream port registers       the output group's farthest register,
+                            ``u_input_reset/stage2``, is 50.0 ps from its
+                            mean at SS, at the limit; the top ECO's stage
+                            moves it (top port-clock run 2)
+Top ECO                     not run on this frozen top; on the previous one
+                            (top ECO run 3) setup -0.137 ps at SS, 1 slew
+                            pin, clock slew 60.3 ps at TT, insertion
+                            612.3 ps; signoff/pending
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

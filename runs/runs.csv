@@ -59,3 +59,8 @@ top_repair_r06,tracery_dwc,post-route repair (routed; 0 router violations; own e
 top_repair2_r02,tracery_dwc,post-route repair round 2 (routed; 0 router violations; own extraction as round 2 run 1),0.0175,0.000,0.012,0,0,n/a,n/a,337b21b
 top_port_clock_r01,tracery_dwc,port-clock stage (routed; 0 router violations; own extraction; sign-off in README),0.0137,0.000,0.012,0,0,n/a,n/a,337b21b
 top_eco_r03,tracery_dwc,kit-update ECO signoff (routed; SIGNOFF FAIL: setup -0.137 ps SS; 1 slew pin; clock slew 60.3 ps TT; IR not run),-0.000137,-0.000137,0.009,0,0,3009.7,n/a,337b21b
+top_port_clock_r02,tracery_dwc,port-clock stage with the floor and buffer-move clock steps (routed; 0 router violations; own extraction; sign-off FAIL on one M2 short),0.0200,0.000,0.0117,0,1 short,n/a,n/a,41b62de
+top_short_repair_r01,tracery_dwc,short repair in its own session (0 shorts after; sign-off parasitics FAIL: clock_fork_0_net partly open; stopped),n/a,n/a,n/a,0,1 router mark,n/a,n/a,6bffc05
+top_short_repair_r02,tracery_dwc,short repair in its own session at five router passes (stopped in its second pass),n/a,n/a,n/a,n/a,n/a,n/a,n/a,16cb084
+top_short_repair_r03,tracery_dwc,short repair in its own session at one pass (FAIL: the route changed held clock wires),n/a,n/a,n/a,n/a,n/a,n/a,n/a,26804f4
+top_short_repair_r04,tracery_dwc,short repair as a step of the post-route repair with the rule check in the same session (0 shorts after; FAIL: clock_fork_0/Y does not reach all its loads),n/a,n/a,n/a,0,1 router mark,n/a,n/a,a4e7c58

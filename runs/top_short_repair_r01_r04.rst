@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   top_short_repair_r01_r03.rst  Short repair of the top, runs 1 to 3
+   top_short_repair_r01_r04.rst  Short repair of the top, runs 1 to 4
    ===========================================================================
 
-===============================================
-Top short-repair runs 1 to 3: a route of its own
-===============================================
+=============================================================
+Top short-repair runs 1 to 4: the rule check beside the route
+=============================================================
 
 Sign-off of top port-clock run 2 found one short on M2, between the clock
 net ``clknet_4_0_0_u_queue/slot_clock[5]`` and ``u_encoder/net11170``, the
@@ -58,3 +58,24 @@ A comparison of the databases of top repair round 2 and top port-clock run
 entry as they were, and changed only the 7 it took up. The cause of the
 difference in the stage's own session was not found. The stage was
 therefore made a step ahead of the repair itself (top short-repair run 4).
+
+Run 4 (commit a4e7c58)
+======================
+
+The stage became a step ahead of the post-route repair (eco.tcl): the rule
+check at the repair's first incremental global route, and the driver of
+each signal net at a short, ``u_encoder/hold11171``, placed two rows
+higher for the repair's legalizer and route. The check after the repair
+found no short (287 marks), and the repair added 7 hold buffers and
+rerouted 18 nets with all 434 clock nets held. Its extraction after the
+route then failed:
+
+.. code-block:: text
+
+   Error: extract.tcl, 146 ECO after: 1 drivers do not reach all their loads: clock_fork_0/Y
+
+The one thing runs 1, 3 and 4 share, and the repair's own runs never did,
+is the router's rule check in the routing session before the route: the
+check loads the design into the router, and the route that follows starts
+from that load. Run 5 runs the check in sessions of its own
+(``flow/eco/short_check.tcl``).

@@ -120,10 +120,10 @@ run that measured it.
 | Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top port-clock run 1 |
 | Top setup and hold, routed | no negative slack | setup +14.6 ps at SS (shift +501 ps); hold +29.1 ps at SS, +12.0 ps at FF, both modes | top sign-off on top port-clock run 1 (commit 337b21b) |
 | Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +3.0 ps at FF, +29.1 ps at SS; shift: hold +1.9 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl`, top port-clock run 1 (commit 337b21b) |
-| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 594.9 ps at SS (**24.9 ps over the 570 reserve**), 400.9 ps at FF, on `g_link[1].u_link/slice_cmd_delta[28]` | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 575.3 ps) |
-| Skew across the hierarchy | at most 100 ps | **231.3 ps at SS, 159.7 ps at FF: fails**. One register, `g_link[1].u_link/cfg_rdata[22]`, hangs on the clock gates' branch of the tree at 344.7 ps at SS | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) (top repair run 4: 90.8 and 75.7 ps) |
-| Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 288.0 to 301.2 ps | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
-| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.7 and 515.1 ps, FF 351.1 and 339.1 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl`, top port-clock run 1 (commit 337b21b) |
+| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 565.2 ps at SS (4.8 ps inside the 570 reserve), 377.5 ps at FF, on `u_encoder/a_data[2]` (594.9 ps at SS on top port-clock run 1) | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 (commit 41b62de) |
+| Skew across the hierarchy | at most 100 ps | 83.7 ps at SS, 68.5 ps at FF, from a slice's own memory clock (470.4 ps at SS) to `u_encoder/a_data[2]` (231.3 and 159.7 ps on top port-clock run 1, before the clock steps) | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 (commit 41b62de) |
+| Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 287.5 to 300.7 ps | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 |
+| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.2 and 514.6 ps, FF 350.6 and 338.6 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 |
 | Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.6 ps; port skew 26.0 ps at SS, 23.1 ps at TT, 22.4 ps at FF (69.0 ps at SS on top repair round 2) | top sign-off on top port-clock run 1 |
 | Top signal slew | at most 0.32 ns at SS | 0 pins over, worst 0.289 ns on `g_link[1].u_link/_253_/Y` | top sign-off on top port-clock run 1 |
 | Top DRC, LVS, routing | clean | DRC deck (258 rules) 0, LVS pass, 0 router violations (top runs 11 and 12 left 2 marks at `u_slice0`, taken by the post-route repair) | top sign-off on top port-clock run 1 |
@@ -136,7 +136,7 @@ run that measured it.
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
 | Top memory clock pins | within 60 ps of their registers, no negative slack | 10.8 to 21.7 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top port-clock run 1 (commit 337b21b) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
-| Top ECO | no negative slack under the updated kit | before: setup -23.6 ps at SS (TNS -53.7 ps) on the ECO's extraction; after, at sign-off: setup **-0.137 ps** at SS on one endpoint, hold +9.0 ps at FF on the ECO's extraction, **1 slew pin** (0.401 ns), **clock slew 60.3 ps at TT**; 0 route violations; 2 capture clocks delayed, 23 cells added, 14 resized | top ECO run 3 (commit 337b21b), `signoff run signoff/tracery_dwc_eco.toml` |
+| Top ECO | no negative slack under the updated kit | not run on the frozen top of this build. On the previous frozen top (top ECO run 3): before, setup -23.6 ps at SS on the ECO's extraction; after, at sign-off, setup **-0.137 ps** at SS, **1 slew pin** (0.401 ns), **clock slew 60.3 ps at TT**; insertion **612.3 ps** and skew 239.5 ps at SS in the clock report | top ECO run 3 (commit 337b21b) |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
 so no bench run can catch them. An inverted bit of one bank's registered
