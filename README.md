@@ -21,74 +21,70 @@ run 6 in `doc/img/top_ir_drop.png`.
 
 ## Status
 
-The frozen design is **signed off** at both levels: the sign-off command
-gave SIGNOFF PASS on `dwc_slice` (slice run 12) and on `tracery_dwc` (top
-port-clock run 1), from a clean build of commit 337b21b on a replaced
-machine with an empty build folder. The slice's kit-update ECO is signed
-off too (slice ECO run 8). The top's kit-update ECO (top ECO run 3) is
-**not signed off**: its sign-off run misses setup by 0.137 ps, one signal
-slew pin and the clock slew at TT by 0.27 ps, so release 1.0 is not made. Of the project's own checks on the frozen top, the clock report
-fails: skew across the hierarchy is 231.3 ps at SS and 159.7 ps at FF
-against 100 ps, and the latest register sees `clk` at 594.9 ps at SS,
-within 600 ps but 24.9 ps over the 570 ps kept for the kit update. The
-earliest register, `g_link[1].u_link/cfg_rdata[22]`, sits on the leaf
-`clknet_leaf_2_clock_top_root_net`, three buffers below the tree's root,
-beside the buffer `wire5362` that feeds two clock gates (`u_queue` slot 3
-and `g_link[1]`'s configuration gate), instead of on the register tree
-(seven buffers below the root), so it sees `clk` at 344.7 ps. The next step
-is a check after the tree stage that fails on a register on the clock
-gates' branch, with the register moved to the nearest register leaf, or on
-the routed top the port-clock step extended to every register of the
-hierarchy. Every other
-check of the project passes on it.
+The slices are **signed off**, frozen and kit-update ECO: the sign-off
+command gave SIGNOFF PASS on `dwc_slice` (slice run 12, from a clean build
+of commit 337b21b) and on `dwc_slice_eco` (slice ECO run 8, judged again
+in this build with 30 checks passed). The top is **not yet signed off** at this commit: the last sign-off run of its flow
+(on top port-clock run 2) passed every check but one short on M2, and the
+stage that repairs it (top short-repair run 5) is the last run of this build. The top's kit-update ECO is **not signed off**:
+its stage was rebuilt for this frozen top (below) and has not yet run on
+it. Release 1.0 is not made.
 
 - **Slice, frozen (slice run 12).** SIGNOFF PASS, 28 checks: setup +0.97 ps
   at SS, hold +7.24 ps at FF and +10.19 ps at SS, IR drop 0.134% VDD and
   0.138% VSS, 38.96 mW, DRC 0, LVS pass. Every figure equals slice runs 9
   to 11.
-- **Slice, kit-update ECO (slice ECO run 8).** SIGNOFF PASS, 29 checks:
+- **Slice, kit-update ECO (slice ECO run 8).** SIGNOFF PASS, 30 checks:
   setup +2.81 ps at SS (the frozen database under the updated kit -2.3 ps
   on the ECO's extraction), hold +7.97 ps at FF, 39.08 mW. The ECO delays
   the clocks of four capturing registers by one buffer each, resizes eight
   cells and reroutes 46 nets with every other clock wire fixed.
 - **Top, frozen (top run 12, top repair run 6, top repair round 2 run 2,
-  top port-clock run 1).** SIGNOFF PASS, 29 checks: setup +14.6 ps at SS,
-  hold +12.0 ps at FF and +29.1 ps at SS in both modes, 0 pins over the
-  slew limit (worst 0.289 ns at SS), IR drop 1.41% VDD and 1.32% VSS,
-  170.7 mW, DRC deck (258 rules) 0, 0 router violations, LVS pass, clock
-  slew 56.6 ps at TT, port skew 26.0 ps at SS. The routed top of top run
-  12 goes through three scripted post-route stages, each an incremental
-  route with every clock wire fixed and keep-outs beside the wide trunk
-  and the slice edges:
+  top port-clock run 2, top short-repair run 5).** Sign-off of top port-clock run 2 passed 27 checks and
+  failed LVS and routing on one short: setup +19.2 ps at SS, hold +10.5 ps
+  at FF and +29.1 ps at SS, 0 signal slew pins (worst 0.276 ns), clock
+  slew 56.7 ps at TT, port skew 26.6 ps at SS, IR drop 1.41% VDD and
+  1.32% VSS, 170.7 mW, DRC deck 0. The clock report passes on it: 83.7 ps
+  of skew and 565.2 ps of insertion at SS, 68.5 ps and 377.5 ps at FF.
+  The routed top of top run 12 goes through four scripted post-route
+  stages, each an incremental route with every clock wire held and
+  keep-outs beside the wide trunk and the slice edges:
   - top repair run 6 mends 13 slew pins and the hold misses at FF (-14.8 ps
     before) and takes the two router marks of the top's route at
-    `u_slice0`'s west edge away, with 0 violations left;
+    `u_slice0`'s west edge away;
   - top repair round 2 run 2 mends the setup miss that round 1's hold
     buffers left at `u_encoder/count_word[7]` (-17.6 ps) and its last slew
     pin, by sizing;
-  - top port-clock run 1 delays the clock of the one port register that
-    was 69.0 ps before the port registers' mean at SS (the end of scan
-    chain 8) through three `BUFx2` cells, which was the only miss of the
-    sign-off command on round 2's database.
-- **Top, kit-update ECO (top ECO run 3).** Not signed off: three items
-  miss, each listed in `signoff/pending`. On the frozen top under the
-  updated kit, the ECO's extraction read setup -23.6 ps at SS (TNS -53.7
-  ps), hold +9.6 ps at FF and no slew miss. The ECO delayed two capturing
-  clocks, sized 14 cells and added 23 buffers, and routed 75 nets with 0
-  violations. The sign-off command then read setup -0.137 ps at SS on one
-  endpoint (`answer_rdata[2]`, whose clock the ECO left for its hold), one
-  pin over the slew limit (`wire5287/A`, 0.401 ns at SS), and clock slew
-  60.3 ps at TT on 4 clock pins against 60 ps, from the clock wires' added
-  capacitance, which the ECO does not resize. A second ECO round aimed at
-  those three was not run. DRC, LVS, routing and the frozen items pass on
-  it. Its IR check could not run in that sign-off run: the ECO
-  configuration still gave the bump feed points of the top's earlier grid.
-  It now gives the frozen configuration's points, and the IR check run
-  alone on it (`signoff run signoff/tracery_dwc_eco.toml --only ir`) passes
-  with 1.41% VDD and 1.32% VSS. The whole ECO run was not repeated with the
-  corrected points.
-- **Release 1.0** is not made: it waits for the top's ECO to sign off and
-  for the clock report to pass on the frozen top.
+  - top port-clock run 2 serves the clock report. It delays the clock of
+    each register of the top seen before 485 ps at SS (41 registers:
+    `g_link[1].u_link/cfg_rdata[22]`, which sat on the clock gates' branch
+    at 344.7 ps, and the 40 under `g_link[1]`'s configuration gate at
+    460 ps) and of the port register 71.6 ps before the port registers'
+    mean, and moves the tree buffer `clkbuf_3_1_1_clock_top_root_net_regs`,
+    which stood 37 um outside its eight leaves, to their centroid, which
+    took the level's latest 125 registers from 583 to 595 ps to under
+    565 ps at SS. Its hold repair, blind to the new nets' wires, added 228
+    buffers, and one of them was routed into a held clock wire: one short
+    on M2, the only miss of its sign-off run;
+  - top short-repair run 5 places that buffer two rows higher and lets the
+    repair route it, with the router's rule check before and after in
+    sessions of their own; the check after finds no short. Runs 1 to 4 of
+    that stage, which ran the check in the routing session, left the trunk
+    net `clock_fork_0_net` open or moved held clock wires
+    (`runs/top_short_repair_r01_r04.rst`).
+- **Top, kit-update ECO.** Not signed off. Top ECO run 3, on the frozen top
+  of the previous build (top port-clock run 1), read setup -0.137 ps at
+  SS, one signal slew pin (0.401 ns) and clock slew 60.3 ps at TT against
+  60 ps at sign-off, and 612.3 ps of insertion with 239.5 ps of skew in the
+  clock report; those items stand in `signoff/pending`. The ECO's stage is
+  now `make top-eco-clock-final` on the new frozen top: the same repair,
+  led by a step that moves each stream register more than 40 ps from its
+  group's mean to a leaf near it (the output group's
+  `u_input_reset/stage2` is 50.0 ps from its mean on the frozen top) and a
+  step that sizes up each clock buffer whose register pins exceed 62 ps of
+  slew at SS. It has not run: the frozen top's short repair took this
+  session's remaining time.
+- **Release 1.0** is not made: it waits for the top's ECO to sign off.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
