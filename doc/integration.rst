@@ -231,10 +231,10 @@ Insertion and skew are measured on the sign-off runs by
 ``scripts/clock_report.tcl`` (``make signoff-clocks``), in flat timing of
 both levels. The measured figures of each state are given in the following
 table, in ps. The frozen figures come from the sign-off run of top
-port-clock run 2 (commit 41b62de), whose clock steps delay the 41 earliest
-registers of the top and move one misplaced tree buffer to its leaves; the
-short repair that follows it moves one hold buffer and touches no clock
-wire. TT is not part of the script's corners, and the script has not run
+short-repair run 5 (commit 3607e1e), and equal those of top port-clock run
+2 (commit 41b62de), whose clock steps delay the 41 earliest registers of
+the top and move one misplaced tree buffer to its leaves; the short repair
+after it moves one hold buffer and holds every clock wire. TT is not part of the script's corners, and the script has not run
 on a top ECO built from this frozen top. On top port-clock run 1, before
 those steps, the skew was 231.3 ps at SS and 159.7 ps at FF and the latest
 register 594.9 ps at SS.

@@ -47,3 +47,41 @@ router violations              0         0
 18 nets rerouted, all 434 clock nets held, 0 route DRC. The stage's
 database is the frozen top that sign-off, the hand-off and the top ECO
 take.
+
+3. Sign-off
+===========
+
+``signoff run signoff/tracery_dwc.toml -j 14 --record`` on the stage's
+database took 23 minutes alone on the machine and gave SIGNOFF PASS with
+29 checks passed (frozen, antenna, rebuilt, faults and record not
+applicable; levels reads slice run 12's PASS). Excerpts of its report:
+
+.. code-block:: text
+
+   pass setup/func/SS  0.019228 ns, in_valid to u_encoder/count_word[7]$_SDFFE_PN0P_/D
+   pass hold/func/FF   0.010538 ns, in_data[106] to u_encoder/a_data[106]$_DFF_P_/D
+   pass hold/func/SS   0.029105 ns; setup/shift/SS 0.50119 ns; setup/func/FF 0.21379 ns
+   pass port_skew/func/SS/clk 0.026632 ns (at most 0.05); 0 of 340 port registers over
+   pass slew/func/TT 56.66 ps (at most 60); 0 of 3758 clock pins over
+   pass slew/func/SS 0 pins over; worst g_link[1].u_link/_236_/Y 0.2757 ns (at most 0.32)
+   pass drop/VDD 1.4106 %, drop/VSS 1.3153 % (at most 2.1), worst at u_slice3
+   pass lvs shorts 0; opens 0 of 23031 nets; routing 0 violations, 0 shorts
+   pass deck ran 258 rules; power 170.7 mW
+   SIGNOFF PASS tracery_dwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+4. Clock report
+===============
+
+``scripts/clock_report.tcl`` on that run passes at SS and FF:
+
+.. code-block:: text
+
+   corner SS: insertion, latest 565.2 ps (limit 600, reserve 570), skew 83.7 ps (limit 100)
+              input stream mean 531.2 ps, farthest 34.0 ps; output stream mean 514.6 ps,
+              farthest 50.0 ps (u_input_reset/stage2, at the limit)
+   corner FF: insertion 377.5 ps, skew 68.5 ps; stream means 350.6 and 338.6 ps
+   clock_report SS: PASS; clock_report FF: PASS
+
+The project's other checks (flat timing, scan shift, four-state reset,
+memory clock pins, SLVT share, floorplan) were not run on this database in
+this session.

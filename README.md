@@ -24,9 +24,10 @@ run 6 in `doc/img/top_ir_drop.png`.
 The slices are **signed off**, frozen and kit-update ECO: the sign-off
 command gave SIGNOFF PASS on `dwc_slice` (slice run 12, from a clean build
 of commit 337b21b) and on `dwc_slice_eco` (slice ECO run 8, judged again
-in this build with 30 checks passed). The top is **not yet signed off** at this commit: the last sign-off run of its flow
-(on top port-clock run 2) passed every check but one short on M2, and the
-stage that repairs it (top short-repair run 5) is the last run of this build. The top's kit-update ECO is **not signed off**:
+in this build with 30 checks passed). The frozen top is **signed off**: SIGNOFF PASS on
+`tracery_dwc` (top short-repair run 5, commit 3607e1e), and the project's
+clock report now passes on it (83.7 ps of skew and 565.2 ps of insertion at
+SS, 68.5 ps and 377.5 ps at FF). The top's kit-update ECO is **not signed off**:
 its stage was rebuilt for this frozen top (below) and has not yet run on
 it. Release 1.0 is not made.
 
@@ -40,12 +41,15 @@ it. Release 1.0 is not made.
   the clocks of four capturing registers by one buffer each, resizes eight
   cells and reroutes 46 nets with every other clock wire fixed.
 - **Top, frozen (top run 12, top repair run 6, top repair round 2 run 2,
-  top port-clock run 2, top short-repair run 5).** Sign-off of top port-clock run 2 passed 27 checks and
-  failed LVS and routing on one short: setup +19.2 ps at SS, hold +10.5 ps
-  at FF and +29.1 ps at SS, 0 signal slew pins (worst 0.276 ns), clock
-  slew 56.7 ps at TT, port skew 26.6 ps at SS, IR drop 1.41% VDD and
-  1.32% VSS, 170.7 mW, DRC deck 0. The clock report passes on it: 83.7 ps
-  of skew and 565.2 ps of insertion at SS, 68.5 ps and 377.5 ps at FF.
+  top port-clock run 2, top short-repair run 5).** SIGNOFF PASS, 29
+  checks: setup +19.2 ps at SS (shift +501 ps), hold +10.5 ps at FF and
+  +29.1 ps at SS in both modes, 0 signal slew pins (worst 0.276 ns at SS),
+  clock slew 56.7 ps at TT, port skew 26.6 ps at SS, IR drop 1.41% VDD and
+  1.32% VSS, 170.7 mW, DRC deck (258 rules) 0, 0 router violations, LVS
+  pass. The clock report passes at SS and FF; the other project checks
+  (flat timing, scan shift, four-state reset, memory clock pins, SLVT
+  share, floorplan) were not run on this top in this build, and their
+  figures in the table come from top port-clock run 1.
   The routed top of top run 12 goes through four scripted post-route
   stages, each an incremental route with every clock wire held and
   keep-outs beside the wide trunk and the slice edges:
@@ -84,7 +88,8 @@ it. Release 1.0 is not made.
   step that sizes up each clock buffer whose register pins exceed 62 ps of
   slew at SS. It has not run: the frozen top's short repair took this
   session's remaining time.
-- **Release 1.0** is not made: it waits for the top's ECO to sign off.
+- **Release 1.0** is not made: it waits for the top's ECO to sign off and
+  for the project's other checks to run on this frozen top.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -114,17 +119,17 @@ run that measured it.
 | Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top port-clock run 1 (commit 337b21b) |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
 | Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top port-clock run 1 |
-| Top setup and hold, routed | no negative slack | setup +14.6 ps at SS (shift +501 ps); hold +29.1 ps at SS, +12.0 ps at FF, both modes | top sign-off on top port-clock run 1 (commit 337b21b) |
+| Top setup and hold, routed | no negative slack | setup +19.2 ps at SS (shift +501 ps); hold +29.1 ps at SS, +10.5 ps at FF, both modes | top sign-off on top short-repair run 5 (commit 3607e1e) |
 | Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +3.0 ps at FF, +29.1 ps at SS; shift: hold +1.9 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl`, top port-clock run 1 (commit 337b21b) |
-| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 565.2 ps at SS (4.8 ps inside the 570 reserve), 377.5 ps at FF, on `u_encoder/a_data[2]` (594.9 ps at SS on top port-clock run 1) | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 (commit 41b62de) |
-| Skew across the hierarchy | at most 100 ps | 83.7 ps at SS, 68.5 ps at FF, from a slice's own memory clock (470.4 ps at SS) to `u_encoder/a_data[2]` (231.3 and 159.7 ps on top port-clock run 1, before the clock steps) | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 (commit 41b62de) |
-| Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 287.5 to 300.7 ps | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 |
-| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.2 and 514.6 ps, FF 350.6 and 338.6 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl` on the sign-off run of top port-clock run 2 |
-| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.6 ps; port skew 26.0 ps at SS, 23.1 ps at TT, 22.4 ps at FF (69.0 ps at SS on top repair round 2) | top sign-off on top port-clock run 1 |
-| Top signal slew | at most 0.32 ns at SS | 0 pins over, worst 0.289 ns on `g_link[1].u_link/_253_/Y` | top sign-off on top port-clock run 1 |
-| Top DRC, LVS, routing | clean | DRC deck (258 rules) 0, LVS pass, 0 router violations (top runs 11 and 12 left 2 marks at `u_slice0`, taken by the post-route repair) | top sign-off on top port-clock run 1 |
-| Top IR drop | 2.1% per rail | 1.41% VDD, 1.32% VSS, worst at `u_slice3` | top sign-off on top port-clock run 1 |
-| Top power | recorded | 170.7 mW | top sign-off on top port-clock run 1 |
+| Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 565.2 ps at SS (4.8 ps inside the 570 reserve), 377.5 ps at FF, on `u_encoder/a_data[2]` (594.9 ps at SS on top port-clock run 1) | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 (commit 41b62de) and top short-repair run 5 (commit 3607e1e), the same figures |
+| Skew across the hierarchy | at most 100 ps | 83.7 ps at SS, 68.5 ps at FF, from a slice's own memory clock (470.4 ps at SS) to `u_encoder/a_data[2]` (231.3 and 159.7 ps on top port-clock run 1, before the clock steps) | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 (commit 41b62de) and top short-repair run 5 (commit 3607e1e), the same figures |
+| Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 287.5 to 300.7 ps | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 and top short-repair run 5 |
+| Stream port registers | SS 520 +/- 40 ps, FF 340 +/- 30 ps, each within 50 ps of its group's mean | SS 531.2 and 514.6 ps, FF 350.6 and 338.6 ps; farthest 50.0 ps from its group's mean at SS (`u_input_reset/stage2`, output group), at the limit | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 and top short-repair run 5 |
+| Top clock pins | slew at most 60 ps at TT, port skew 50 ps | 56.7 ps; port skew 26.6 ps at SS, 25.2 ps at TT, 24.4 ps at FF | top sign-off on top short-repair run 5 |
+| Top signal slew | at most 0.32 ns at SS | 0 pins over, worst 0.276 ns on `g_link[1].u_link/_236_/Y` | top sign-off on top short-repair run 5 |
+| Top DRC, LVS, routing | clean | DRC deck (258 rules) 0, LVS pass (0 shorts, 0 opens of 23,031 nets), 0 router violations; top port-clock run 2 had one M2 short, mended by top short-repair run 5 | top sign-off on top short-repair run 5 |
+| Top IR drop | 2.1% per rail | 1.41% VDD, 1.32% VSS, worst at `u_slice3` | top sign-off on top short-repair run 5 |
+| Top power | recorded | 170.7 mW | top sign-off on top short-repair run 5 |
 | Top SLVT share | at most 25%, no SLVT state cell | 14.2%, none | `scripts/check_slvt.py`, top port-clock run 1 |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
 | Slice ECO, setup at SS | no negative slack | +2.81 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +7.97 ps at FF; SIGNOFF PASS | slice ECO runs 5 to 8 (run 8 at commit 337b21b), `signoff run signoff/dwc_slice_eco.toml` |
