@@ -82,6 +82,27 @@ applicable; levels reads slice run 12's PASS). Excerpts of its report:
    corner FF: insertion 377.5 ps, skew 68.5 ps; stream means 350.6 and 338.6 ps
    clock_report SS: PASS; clock_report FF: PASS
 
-The project's other checks (flat timing, scan shift, four-state reset,
-memory clock pins, SLVT share, floorplan) were not run on this database in
-this session.
+5. Project checks
+=================
+
+``make -k signoff-scripts`` on the sign-off runs of slice run 12 and this
+stage (code of commit 3607e1e) took 31 minutes beside the top ECO's route,
+and every check passed:
+
+.. code-block:: text
+
+   flat_sta func SS: setup WNS 1.0 ps, hold WNS 29.1 ps     PASS
+   flat_sta func FF: setup WNS 228.1 ps, hold WNS 2.6 ps    PASS
+   flat_sta shift SS: setup WNS 501.2 ps, hold WNS 29.1 ps  PASS
+   flat_sta shift FF: setup WNS 707.2 ps, hold WNS 1.6 ps   PASS
+   clock_report SS: PASS; clock_report FF: PASS
+   memory_clock_check dwc_slice and tracery_dwc, slow and fast: PASS
+   check_slvt: top 22,256 cells, SLVT 14.0%, 0 SLVT state cells; slice 15.7%, 0   PASS
+   check_floorplan_targets: slice 51.8% (52 +/- 2); channels 10.908 um   PASS
+   SCAN SHIFT PASS: 16 of 16 chains (slice), 88 of 88 chains, 17242 flops, longest 211 (top)
+   reset_xcheck: PASS
+
+The flat hold at FF (+2.6 ps in func, +1.6 ps in shift) is on the same
+path as sign-off's (``in_data[106]`` to ``u_encoder/a_data[106]``) and
+reads 7.9 ps less than sign-off's +10.5 ps; it stands above zero, with
+little margin.

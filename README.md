@@ -46,10 +46,10 @@ it. Release 1.0 is not made.
   +29.1 ps at SS in both modes, 0 signal slew pins (worst 0.276 ns at SS),
   clock slew 56.7 ps at TT, port skew 26.6 ps at SS, IR drop 1.41% VDD and
   1.32% VSS, 170.7 mW, DRC deck (258 rules) 0, 0 router violations, LVS
-  pass. The clock report passes at SS and FF; the other project checks
-  (flat timing, scan shift, four-state reset, memory clock pins, SLVT
-  share, floorplan) were not run on this top in this build, and their
-  figures in the table come from top port-clock run 1.
+  pass. Every project check passes on it (`make signoff-scripts`): flat
+  timing in both modes at SS and FF (hold +2.6 ps at FF, the smallest
+  margin), the clock report at SS and FF, memory clock pins, scan shift
+  through 88 chains, the four-state reset check, SLVT share and floorplan.
   The routed top of top run 12 goes through four scripted post-route
   stages, each an incremental route with every clock wire held and
   keep-outs beside the wide trunk and the slice edges:
@@ -104,9 +104,9 @@ run that measured it.
 | `REQUANT_COUNT` | 1 to 4, nearest the cell estimate | 1 | slice synthesis run record |
 | frame_cycles | at most 1,200 | 1,174 | bench `+test=workload` |
 | readout_cycles x requantizers | at most 2,400 | 2,301 x 1 = 2,301 | bench `+test=workload` |
-| Bench runs on RTL and netlists | all pass | bench 14 of 14 (slice) and 15 of 15 (top); gatesim 22 of 22 at each level | slice run 12, top port-clock run 1 (commit 337b21b) |
-| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
-| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | top sign-off on top port-clock run 1, slice run 12 (commit 337b21b) |
+| Bench runs on RTL and netlists | all pass | bench 14 of 14 (slice) and 15 of 15 (top); gatesim 22 of 22 at each level | slice run 12 (commit 337b21b), top sign-off on top short-repair run 5 (commit 3607e1e) |
+| Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 98.9% | top sign-off on top short-repair run 5 (commit 3607e1e), slice run 12 (commit 337b21b) |
+| Mutants | 85% of 30, 70% of 20 control | top 28 of 30 and 20 of 20, slice 30 of 30 and 19 of 20; the three survivors are equivalent at the ports (below) | top sign-off on top short-repair run 5 (commit 3607e1e), slice run 12 (commit 337b21b) |
 | Slice setup and hold | no negative slack | setup +1.0 ps at SS; hold +10.2 ps at SS, +7.2 ps at FF | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
 | Slice clock | skew, slew | mean arrival 242.3 ps at SS, port skew 27.1 ps, slew 22.4 ps | slice sign-off runs 8, 9 and 12 |
 | Slice memory clock pins | within 60 ps of their registers, no negative slack | 14 to 40 ps before the earliest register; read-out setup +1.0 ps | `make memory-clock-check`, slice run 8 |
@@ -115,12 +115,12 @@ run that measured it.
 | Slice power | recorded | 39.0 mW | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
 | Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice runs 8, 10 and 12 |
 | Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice runs 8, 10 and 12 |
-| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make scan-sim`, slice run 12 and top port-clock run 1 (commit 337b21b) |
-| Four-state reset | no X after reset | pass on RTL and both netlists | `make reset-xcheck`, top port-clock run 1 (commit 337b21b) |
+| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make signoff-scripts` on slice run 12 and top short-repair run 5 (commit 3607e1e) |
+| Four-state reset | no X after reset | pass on RTL and both netlists | `make signoff-scripts` on slice run 12 and top short-repair run 5 (commit 3607e1e) |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
-| Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top port-clock run 1 |
+| Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top short-repair run 5 (commit 3607e1e) |
 | Top setup and hold, routed | no negative slack | setup +19.2 ps at SS (shift +501 ps); hold +29.1 ps at SS, +10.5 ps at FF, both modes | top sign-off on top short-repair run 5 (commit 3607e1e) |
-| Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +3.0 ps at FF, +29.1 ps at SS; shift: hold +1.9 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl`, top port-clock run 1 (commit 337b21b) |
+| Flat timing of the hierarchy | no negative slack | func: setup +1.0 ps at SS, hold +2.6 ps at FF, +29.1 ps at SS; shift: hold +1.6 ps at FF, +29.1 ps at SS; all four pass | `scripts/flat_sta.tcl` on slice run 12 and top short-repair run 5 (commit 3607e1e) |
 | Insertion delay from the corner pin | at most 600 ps (570 ps before the ECO) | 565.2 ps at SS (4.8 ps inside the 570 reserve), 377.5 ps at FF, on `u_encoder/a_data[2]` (594.9 ps at SS on top port-clock run 1) | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 (commit 41b62de) and top short-repair run 5 (commit 3607e1e), the same figures |
 | Skew across the hierarchy | at most 100 ps | 83.7 ps at SS, 68.5 ps at FF, from a slice's own memory clock (470.4 ps at SS) to `u_encoder/a_data[2]` (231.3 and 159.7 ps on top port-clock run 1, before the clock steps) | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 (commit 41b62de) and top short-repair run 5 (commit 3607e1e), the same figures |
 | Slice's own insertion | at most 300 ps | 252.1 to 252.2 ps at SS; slice pins 287.5 to 300.7 ps | `scripts/clock_report.tcl` on the sign-off runs of top port-clock run 2 and top short-repair run 5 |
@@ -130,12 +130,12 @@ run that measured it.
 | Top DRC, LVS, routing | clean | DRC deck (258 rules) 0, LVS pass (0 shorts, 0 opens of 23,031 nets), 0 router violations; top port-clock run 2 had one M2 short, mended by top short-repair run 5 | top sign-off on top short-repair run 5 |
 | Top IR drop | 2.1% per rail | 1.41% VDD, 1.32% VSS, worst at `u_slice3` | top sign-off on top short-repair run 5 |
 | Top power | recorded | 170.7 mW | top sign-off on top short-repair run 5 |
-| Top SLVT share | at most 25%, no SLVT state cell | 14.2%, none | `scripts/check_slvt.py`, top port-clock run 1 |
+| Top SLVT share | at most 25%, no SLVT state cell | 14.0%, none | `scripts/check_slvt.py`, top short-repair run 5 (commit 3607e1e) |
 | Kit update | banned list and RC written and checked | 132 banned cells, none in either netlist; capacitance check pass | `make kit-update` |
 | Slice ECO, setup at SS | no negative slack | +2.81 ps at sign-off, +2.8 ps on the ECO's extraction (frozen database under the updated kit -2.3 ps); hold +7.97 ps at FF; SIGNOFF PASS | slice ECO runs 5 to 8 (run 8 at commit 337b21b), `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, DRC, LVS, IR, frozen | as frozen | DRC and LVS pass, 0 opens, 0 routing markers; IR 0.134% VDD, 0.138% VSS; 39.08 mW; outline, partition pins, pin order, ports and logic unchanged | slice ECO runs 5 to 8 (run 8 at commit 337b21b), `signoff run signoff/dwc_slice_eco.toml` |
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
-| Top memory clock pins | within 60 ps of their registers, no negative slack | 10.8 to 21.7 ps before the earliest register at SS, within the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make memory-clock-check LEVEL=tracery_dwc`, top port-clock run 1 (commit 337b21b) |
+| Top memory clock pins | within 60 ps of their registers, no negative slack | 10.9 to 21.8 ps before the earliest register at SS, 5.4 ps before it to inside the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make signoff-scripts`, top short-repair run 5 (commit 3607e1e) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
 | Top ECO | no negative slack under the updated kit | not run on the frozen top of this build. On the previous frozen top (top ECO run 3): before, setup -23.6 ps at SS on the ECO's extraction; after, at sign-off, setup **-0.137 ps** at SS, **1 slew pin** (0.401 ns), **clock slew 60.3 ps at TT**; insertion **612.3 ps** and skew 239.5 ps at SS in the clock report | top ECO run 3 (commit 337b21b) |
 
