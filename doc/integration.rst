@@ -234,8 +234,9 @@ table, in ps. The frozen figures come from the sign-off run of top
 short-repair run 5 (commit 3607e1e), and equal those of top port-clock run
 2 (commit 41b62de), whose clock steps delay the 41 earliest registers of
 the top and move one misplaced tree buffer to its leaves; the short repair
-after it moves one hold buffer and holds every clock wire. TT is not part of the script's corners, and the script has not run
-on a top ECO built from this frozen top. On top port-clock run 1, before
+after it moves one hold buffer and holds every clock wire. The TT row
+comes from the same sign-off run, read in a later build of the script that
+reads TT too (``CLOCK_CORNERS``). On top port-clock run 1, before
 those steps, the skew was 231.3 ps at SS and 159.7 ps at FF and the latest
 register 594.9 ps at SS.
 
@@ -259,11 +260,11 @@ register 594.9 ps at SS.
      - 83.7
    * - frozen
      - TT
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 414.4
+     - 401.0
+     - 42.0 (output group)
+     - 443.5
+     - 73.0
    * - frozen
      - FF
      - 350.6
@@ -493,7 +494,7 @@ Configuration  Routed results                                               Slic
 slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``                   ``tracery_dwc/views``      ``signoff/dwc_slice``
 top-frozen     ``tracery_dwc_short_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc/views``      ``signoff/tracery_dwc``
 slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``               ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
-top-eco        ``tracery_dwc_eco_clock/results/asap7/tracery_dwc/base``     ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
+top-eco        ``tracery_dwc_eco_round2/results/asap7/tracery_dwc/base``    ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
 =============  ===========================================================  =========================  ===========================
 
 The files of one configuration are given in the following table, with

@@ -6,6 +6,9 @@ SIGNOFF_OUT  ?= build/signoff
 SCRIPTS_OUT  ?= build/signoff_scripts
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= SS FF
+# The clock report also reads TT, where the stream port targets have a range
+# of their own.
+CLOCK_CORNERS ?= SS TT FF
 STA          ?= sta -no_init -no_splash -exit
 
 SLICE_RUN := $(SIGNOFF_OUT)/dwc_slice
@@ -88,7 +91,7 @@ signoff-flat-sta:
 signoff-clocks:
 	@mkdir -p $(SCRIPTS_OUT)
 	@status=0; \
-	for corner in $(FLAT_CORNERS); do \
+	for corner in $(CLOCK_CORNERS); do \
 	  STA_CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) \
 	  REPORT_FILE=$(SCRIPTS_OUT)/clock_report_$$corner.rpt \
 	    $(STA) scripts/clock_report.tcl > $(SCRIPTS_OUT)/clock_report_$$corner.log 2>&1 || status=1; \

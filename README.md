@@ -204,7 +204,8 @@ between slices, and no banned cell after the ECO.
 | `make top-port-clock-final` | the same repair once more, led by three steps on the clock: each port register of `clk` more than 40 ps before the port registers' mean, and each register of the top that sees `clk` before 485 ps at SS, gets its clock through delay buffers, and a tree buffer standing more than 30 um outside its loads moves to their centroid; in `build/tracery_dwc_port_clock` |
 | `make top-short-repair-final` | the router's rule check over the whole routed top, a reroute of the nets at each short (clock nets included) with every other clock wire held, and the check once more, which must find no short; in `build/tracery_dwc_short_repair`, the frozen top that sign-off, the hand-off and the top ECO take |
 | `make slice-eco-final`, `make top-eco-final` | the kit-update ECO of each frozen routed level; `make slice-eco-views` writes the ECO slice's views |
-| `make top-eco-clock-final` | the top's kit-update ECO led by two clock steps (each stream register more than 40 ps from its group's mean moves to a leaf near the mean; each clock buffer whose register pins exceed 62 ps of slew at SS is sized up), in `build/tracery_dwc_eco_clock`: the top ECO that sign-off and the hand-off take |
+| `make top-eco-clock-final` | the top's kit-update ECO led by two clock steps (each stream register more than 40 ps from its group's mean moves to a leaf near the mean; each clock buffer whose register pins exceed 62 ps of slew at SS is sized up), in `build/tracery_dwc_eco_clock`: the first of its two rounds |
+| `make top-eco-round2-final` | the second round of that ECO on its own routed result: the same script, with its last hold repair held to 14 ps in the top's view (flat timing reads the input stream paths 8 ps lower) and a clock slew bound of 68 ps at SS, in `build/tracery_dwc_eco_round2`: the top ECO that sign-off, the hand-off and the project's checks take |
 | `make handoff` | copies GDS, LEF, Liberty, netlist, SPEF, SDC and sign-off reports of every level into `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
