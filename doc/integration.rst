@@ -235,8 +235,10 @@ short-repair run 5 (commit 3607e1e), and equal those of top port-clock run
 2 (commit 41b62de), whose clock steps delay the 41 earliest registers of
 the top and move one misplaced tree buffer to its leaves; the short repair
 after it moves one hold buffer and holds every clock wire. The TT row
-comes from the same sign-off run, read in a later build of the script that
-reads TT too (``CLOCK_CORNERS``). On top port-clock run 1, before
+comes from the same sign-off run, read by the script at TT as well. The
+ECO figures come from the sign-off run of top ECO short repair run 2
+(commit 2854f72), whose latest register stays inside 600 ps at SS. On top
+port-clock run 1, before
 those steps, the skew was 231.3 ps at SS and 159.7 ps at FF and the latest
 register 594.9 ps at SS.
 
@@ -274,25 +276,25 @@ register 594.9 ps at SS.
      - 68.5
    * - ECO
      - SS
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 543.5
+     - 526.8
+     - 39.4 (output group)
+     - 579.2
+     - 86.2
    * - ECO
      - TT
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 424.2
+     - 410.4
+     - 30.4 (output group)
+     - 454.4
+     - 75.0
    * - ECO
      - FF
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - 359.0
+     - 346.5
+     - 27.7 (input group)
+     - 386.6
+     - 70.3
 
 5. Resets
 =========
@@ -410,9 +412,9 @@ The shares and the measured drop are given in the following table.
      - 0.134% VDD, 0.138% VSS (slice ECO run 8)
    * - bumps to slice pins and top cells
      - 2.1%
-     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock runs 1 and 2)
-     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top ECO run 3, IR check
-       run alone)
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top short-repair run 5)
+     - 1.415% VDD, 1.319% VSS, worst at ``u_slice3`` (top ECO short repair
+       run 2)
    * - total per rail
      - 2.5%
      - 1.54% VDD and 1.45% VSS, the two shares added (within 2.5%)
@@ -560,14 +562,15 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Stream port registers       the output group's farthest register,
+Stream port registers       frozen: the output group's farthest register,
                             ``u_input_reset/stage2``, is 50.0 ps from its
-                            mean at SS, at the limit; the top ECO's stage
-                            moves it (top port-clock run 2)
-Top ECO                     not run on this frozen top; on the previous one
-                            (top ECO run 3) setup -0.137 ps at SS, 1 slew
-                            pin, clock slew 60.3 ps at TT, insertion
-                            612.3 ps; signoff/pending
+                            mean at SS, at the limit; the ECO moves it to
+                            another leaf (39.4 ps at most after)
+Top ECO clock slew          59.84 ps at TT against 60 ps, 0.16 ps inside
+                            the limit, at ``g_link[0].u_link/result_data[26]``
+Release 1.0                 not made: ``make signoff`` on a clean checkout
+                            was not run; every verdict comes from stage by
+                            stage builds on a kept build cache
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

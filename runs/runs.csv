@@ -68,3 +68,4 @@ top_short_repair_r05,tracery_dwc,short repair as a step of the post-route repair
 top_eco_r04,tracery_dwc,kit-update ECO with the stream and clock slew steps (SIGNOFF FAIL: setup -14.7 ps SS into answer_rdata[2]; clock slew 61.4 ps TT at u_input_reset/stage2),-0.014672,-0.014672,0.002173,0,0,3031.12,n/a,3607e1e
 top_eco_round2_r01,tracery_dwc,second ECO round on its own result (SIGNOFF FAIL: 2 shorts on M2 between held clock wires and hold buffers; timing and clocks pass),0.007498,0.000,0.006257,0,2 shorts,n/a,n/a,daa18f1
 top_eco_short_repair_r01,tracery_dwc,short repair of the top ECO (FAIL: the legalizer put both moved drivers back on their old sites; 3 shorts after),n/a,n/a,n/a,0,3 shorts,n/a,n/a,546999a
+top_eco_short_repair_r02,tracery_dwc,short repair of the top ECO with old sites held (0 shorts after; SIGNOFF PASS),0.007645,0.000,0.006088,0,0,3045.85,n/a,2854f72

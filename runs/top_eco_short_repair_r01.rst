@@ -23,12 +23,13 @@ round 2 run 1, under the updated kit, at 8 threads, in 46 minutes.
 
 The check after found both shorts again, 0.04 um from where they were, and
 a third on M3 between the moved cell's input net ``u_gather/_0427_`` and the
-same clock net ``clknet_4_11__leaf_u_gather/slot_clock[3]``. Both new cells
-stand on the sites of the cells they replaced: ``eco_short_move_1``'s output
-pin at (125.694, 195.075) um and ``e2_eco_short_move_0``'s at (415.026,
-196.695) um. The step destroys each old cell before the legalizer runs, so
-the nearest free site to the target two rows higher was the old site
-itself; on the frozen top the target had been free.
+same clock net ``clknet_4_11__leaf_u_gather/slot_clock[3]``. The new cells'
+output pins stand at (125.694, 195.075) and (415.026, 196.695) um, close to
+the clock wires as before. The cells were placed one row (0.27 um) below
+the old ones (``hold11485`` at y = 194.940 um, ``hold11374`` at 196.560 um),
+not two rows above: the legalizer took the nearest free site.
 
-The next run holds each old site with a locked placeholder of the same
-master while the repair legalizes (flow/eco/eco_short_repair.tcl).
+The record of this run first gave as its cause that the new cells stood on
+the old cells' sites; the databases show they did not. The next run holds
+each old site with a locked placeholder all the same
+(``runs/top_eco_short_repair_r02.rst``).

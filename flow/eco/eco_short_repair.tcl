@@ -7,13 +7,16 @@
 # names that the ECO's rounds have taken (free_names.tcl).
 #
 # Old sites held. The step destroys each driver at a short and puts a new
-# cell of its master two rows higher for the legalizer. On the ECO's second
-# round the legalizer put both new cells back on the sites that their old
-# cells had freed, the nearest free sites, and the check after the repair
-# found the two shorts 0.04 um from where they were, and a third on the
-# moved cell's input (top ECO short repair run 1). Here each old site is
-# held by an unconnected placeholder of the same master, LOCKED, while the
-# repair legalizes, and the placeholders are destroyed right after.
+# cell of its master two rows higher for the legalizer, which may place it
+# anywhere near. While the repair legalizes, each old site is held by an
+# unconnected placeholder of the same master, LOCKED, so that no new cell
+# lands on it, and the placeholders are destroyed right after. On the ECO's
+# second round the check after the first short repair found both shorts
+# again and a third (top ECO short repair run 1); with the sites held, the
+# second run found none. Both runs put the two new cells on the same sites,
+# one row below the old ones, so the held sites did not decide it: the two
+# runs' routes took different courses (69 violations after the first pass
+# against 5), and which of their inputs made them differ is not known.
 
 source [file join [file dirname [info script]] free_names.tcl]
 

@@ -16,20 +16,23 @@ the flow's final report draws, reduced to 900 pixels and 64 colors with
 ImageMagick's `convert`. The four slices stand along the south edge with no
 cell rows in the channels between them, the reference memories in the west
 column, and the band with the queue, links and gather along the north edge.
-The routed slice is in `doc/img/slice_routed.png` and the drop map of top
-run 6 in `doc/img/top_ir_drop.png`.
+The routed slice is in `doc/img/slice_routed.png`, the drop map of top run
+6 in `doc/img/top_ir_drop.png`, and the routed top ECO of top ECO short
+repair run 2 in `doc/img/top_eco_routed.png`, made the same way from that
+run's routing view.
 
 ## Status
 
-The slices are **signed off**, frozen and kit-update ECO: the sign-off
-command gave SIGNOFF PASS on `dwc_slice` (slice run 12, from a clean build
-of commit 337b21b) and on `dwc_slice_eco` (slice ECO run 8, judged again
-in this build with 30 checks passed). The frozen top is **signed off**: SIGNOFF PASS on
-`tracery_dwc` (top short-repair run 5, commit 3607e1e), and the project's
-clock report now passes on it (83.7 ps of skew and 565.2 ps of insertion at
-SS, 68.5 ps and 377.5 ps at FF). The top's kit-update ECO is **not signed off**:
-its stage was rebuilt for this frozen top (below) and has not yet run on
-it. Release 1.0 is not made.
+Both levels are **signed off**, frozen and kit-update ECO: the sign-off
+command gave SIGNOFF PASS on all four configurations: `dwc_slice` (slice
+run 12, from a clean build of commit 337b21b), `dwc_slice_eco` (slice ECO
+run 8, judged again on this build's cache), `tracery_dwc` (top short-repair
+run 5, commit 3607e1e) and `tracery_dwc_eco` (top ECO short repair run 2,
+commit 2854f72). The project's own checks (`make signoff-scripts`) pass on
+the frozen levels; their run on the ECO levels is given below. Release 1.0
+is **not made**: its figures must come from `make signoff` on a clean
+checkout, and this build reached the signed-off databases stage by stage
+from the build cache (below).
 
 - **Slice, frozen (slice run 12).** SIGNOFF PASS, 28 checks: setup +0.97 ps
   at SS, hold +7.24 ps at FF and +10.19 ps at SS, IR drop 0.134% VDD and
@@ -76,20 +79,38 @@ it. Release 1.0 is not made.
     that stage, which ran the check in the routing session, left the trunk
     net `clock_fork_0_net` open or moved held clock wires
     (`runs/top_short_repair_r01_r04.rst`).
-- **Top, kit-update ECO.** Not signed off. Top ECO run 3, on the frozen top
-  of the previous build (top port-clock run 1), read setup -0.137 ps at
-  SS, one signal slew pin (0.401 ns) and clock slew 60.3 ps at TT against
-  60 ps at sign-off, and 612.3 ps of insertion with 239.5 ps of skew in the
-  clock report; those items stand in `signoff/pending`. The ECO's stage is
-  now `make top-eco-clock-final` on the new frozen top: the same repair,
-  led by a step that moves each stream register more than 40 ps from its
-  group's mean to a leaf near it (the output group's
-  `u_input_reset/stage2` is 50.0 ps from its mean on the frozen top) and a
-  step that sizes up each clock buffer whose register pins exceed 62 ps of
-  slew at SS. It has not run: the frozen top's short repair took this
-  session's remaining time.
-- **Release 1.0** is not made: it waits for the top's ECO to sign off and
-  for the project's other checks to run on this frozen top.
+- **Top, kit-update ECO (top ECO run 4, top ECO round 2 run 1, top ECO
+  short repair run 2).** SIGNOFF PASS, 30 checks: setup +7.6 ps at SS
+  (shift +481 ps), hold +6.1 ps at FF and +24.0 ps at SS, 0 signal slew
+  pins (worst 0.284 ns at SS), clock slew 59.84 ps at TT (0.16 ps inside
+  the limit), port skew 28.2 ps at SS, IR drop 1.415% VDD and 1.319% VSS,
+  171.3 mW, DRC deck 0, 0 router violations, LVS pass, and the outline,
+  pins, pin order, ports and logic as frozen. The frozen top under the
+  updated kit read setup -23.1 ps at SS on the ECO's extraction. The ECO
+  takes three scripted stages on the frozen top:
+  - top ECO run 4 (`make top-eco-clock-final`) moves the output stream's
+    latest register (`u_input_reset/stage2`, 50.8 ps from its group's mean)
+    to a leaf near the mean, sizes up six leaf buffers whose clock pins
+    exceeded 62 ps at SS, delays three capturing clocks and repairs. Its
+    sign-off failed on setup -14.7 ps into `answer_rdata[2]`, whose leaf
+    the slew step had sped up, and on the moved register's clock slew
+    (61.4 ps at TT);
+  - top ECO round 2 run 1 (`make top-eco-round2-final`) runs the same
+    script on that result with a slew bound of 68 ps at SS (one more leaf
+    sized up), delays the clock of `answer_rdata[2]`, and holds its last
+    hold repair to 14 ps in the top's view (190 hold buffers), since the
+    project's flat timing reads the input stream paths 8 ps lower than
+    sign-off. Its sign-off passed timing and clocks and failed on two
+    shorts between held clock wires and hold buffers;
+  - top ECO short repair run 2 (`make top-eco-short-repair-final`) is the
+    frozen top's short repair on that result; run 1 of it left three
+    shorts, run 2 none, and why the two routes differ is not known
+    (`runs/top_eco_short_repair_r02.rst`).
+- **Release 1.0** is not made. The four verdicts above come from sign-off
+  runs on databases that this build made stage by stage, on a build cache
+  kept from earlier builds: `make signoff` on a clean checkout, which
+  rebuilds every level and stage from the committed files, was not run,
+  as it takes longer than one working session on this machine.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -137,7 +158,8 @@ run that measured it.
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
 | Top memory clock pins | within 60 ps of their registers, no negative slack | 10.9 to 21.8 ps before the earliest register at SS, 5.4 ps before it to inside the registers' span at FF; worst slack +12.2 ps (hold in, FF); all 3 pass | `make signoff-scripts`, top short-repair run 5 (commit 3607e1e) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
-| Top ECO | no negative slack under the updated kit | not run on the frozen top of this build. On the previous frozen top (top ECO run 3): before, setup -23.6 ps at SS on the ECO's extraction; after, at sign-off, setup **-0.137 ps** at SS, **1 slew pin** (0.401 ns), **clock slew 60.3 ps at TT**; insertion **612.3 ps** and skew 239.5 ps at SS in the clock report | top ECO run 3 (commit 337b21b) |
+| Top ECO | no negative slack under the updated kit, as frozen otherwise | SIGNOFF PASS: setup +7.6 ps at SS (the frozen database under the updated kit -23.1 ps on the ECO's extraction), hold +6.1 ps at FF, clock slew 59.84 ps at TT, port skew 28.2 ps, 0 signal slew pins, IR 1.415% VDD and 1.319% VSS, 171.3 mW, DRC, LVS and routing clean, outline, pins, ports and logic as frozen; 231 cells added and 22 resized over its three stages | top ECO run 4, top ECO round 2 run 1, top ECO short repair run 2 (commit 2854f72), `signoff run signoff/tracery_dwc_eco.toml` |
+| Top ECO, project checks | as frozen; insertion at most 600 ps | flat timing: setup +2.8 ps at SS, hold +4.9 ps at FF (func) and +3.6 ps (shift), all four pass; clock report at SS, TT and FF: latest register 579.2 ps at SS, skew 86.2 / 75.0 / 70.3 ps, stream means 543.5 and 526.8 ps at SS (farthest 39.4 ps from its mean); memory clock pins, SLVT share 13.9% (no SLVT state cell), floorplan, scan shift (88 chains) and the four-state reset check pass | `make signoff-scripts SIGNOFF_OUT=build/signoff_eco ...` on slice ECO run 8 and top ECO short repair run 2 (commit 2854f72) |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
 so no bench run can catch them. An inverted bit of one bank's registered
@@ -160,6 +182,26 @@ clock power changes.
 
 Figures that rest on the memories' typical-only Liberty models carry a 10%
 derate and are estimates. Open items are listed in `signoff/pending`.
+
+Known weaknesses of what landed:
+
+- The project's flat timing takes its port budgets from the sign-off
+  command's procedure, which refers them to the register clock pin nearest
+  the mean arrival. In the flat view that mean covers all 17,178 registers
+  of the hierarchy, the slices' earlier ones with them, so at FF the flat
+  view refers the input stream's budgets to a pin 14.6 ps earlier than
+  sign-off does and reads their hold about 8 ps lower. The top ECO's
+  second round repairs hold to that lower reading (flat hold +4.9 ps at FF
+  in func and +3.6 ps in shift on the ECO's sign-off run); the check itself
+  is unchanged.
+- The top ECO's clock slew at TT passes by 0.16 ps (59.84 ps), on a leaf
+  whose pins read 65.7 ps at SS, under the second round's bound of 68 ps.
+- The short repair of the top ECO left three shorts on its first run and
+  none on its second, with the moved cells on the same sites both times;
+  what made the routes differ is not known.
+- The top ECO's database comes from three stages, each an incremental
+  route of the last; `make` rebuilds them in order, each from the committed
+  files.
 
 ## Layout of the repository
 
