@@ -29,7 +29,7 @@ run 12, from a clean build of commit 337b21b), `dwc_slice_eco` (slice ECO
 run 8, judged again on this build's cache), `tracery_dwc` (top short-repair
 run 5, commit 3607e1e) and `tracery_dwc_eco` (top ECO short repair run 2,
 commit 2854f72). The project's own checks (`make signoff-scripts`) pass on
-the frozen levels; their run on the ECO levels is given below. Release 1.0
+the frozen and the ECO levels. Release 1.0
 is **not made**: its figures must come from `make signoff` on a clean
 checkout, and this build reached the signed-off databases stage by stage
 from the build cache (below).
