@@ -29,10 +29,17 @@ include scripts/memory_clock.mk
 # checks on both sets.
 SIGNOFF_ECO_OUT := build/signoff_eco
 
-signoff: slice-final top-repair-final
+# RELEASE=1 applies the command's release bars to all four runs: an open item
+# fails, and figures are compared with runs/signoff.csv.
+RELEASE ?=
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
+# The slice's ECO needs only the routed slice and the kit update, so under
+# make -j 2 it is built beside the top's chain.
+signoff: slice-final top-repair-final slice-eco-final
 	@status=0; \
-	$(SIGNOFF) run signoff/dwc_slice.toml --out $(SLICE_RUN) || status=1; \
-	$(SIGNOFF) run signoff/tracery_dwc.toml --out $(TOP_RUN) || status=1; \
+	$(SIGNOFF) run signoff/dwc_slice.toml $(SIGNOFF_FLAGS) --out $(SLICE_RUN) || status=1; \
+	$(SIGNOFF) run signoff/tracery_dwc.toml $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory -k signoff-eco || status=1; \
 	exit $$status
@@ -41,8 +48,8 @@ signoff: slice-final top-repair-final
 # read them through links under the names the frozen runs use.
 signoff-eco: slice-eco-final
 	@status=0; \
-	$(SIGNOFF) run signoff/dwc_slice_eco.toml || status=1; \
-	$(SIGNOFF) run signoff/tracery_dwc_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/dwc_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/tracery_dwc_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(SIGNOFF_ECO_OUT); \
 	ln -sfn ../signoff/dwc_slice_eco $(SIGNOFF_ECO_OUT)/dwc_slice; \
 	ln -sfn ../signoff/tracery_dwc_eco $(SIGNOFF_ECO_OUT)/tracery_dwc; \
