@@ -34,9 +34,9 @@ SIGNOFF_ECO_OUT := build/signoff_eco
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
-# The slice's ECO needs only the routed slice and the kit update, so under
-# make -j 2 it is built beside the top's chain.
-signoff: slice-final top-repair-final slice-eco-final
+# Run it without -j: the flow's own make takes several stage goals at once,
+# and with a job server it runs them side by side out of order.
+signoff: slice-final top-repair-final
 	@status=0; \
 	$(SIGNOFF) run signoff/dwc_slice.toml $(SIGNOFF_FLAGS) --out $(SLICE_RUN) || status=1; \
 	$(SIGNOFF) run signoff/tracery_dwc.toml $(SIGNOFF_FLAGS) --out $(TOP_RUN) || status=1; \
