@@ -568,9 +568,10 @@ Stream port registers       frozen: the output group's farthest register,
                             another leaf (39.4 ps at most after)
 Top ECO clock slew          59.84 ps at TT against 60 ps, 0.16 ps inside
                             the limit, at ``g_link[0].u_link/result_data[26]``
-Release 1.0                 not made: ``make signoff`` on a clean checkout
-                            was not run; every verdict comes from stage by
-                            stage builds on a kept build cache
+Release 1.0                 not made: ``make signoff RELEASE=1`` on a clean
+                            checkout of commit 7af5f7d is running and has
+                            not finished; every verdict so far comes from
+                            stage by stage builds on a kept build cache
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

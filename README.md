@@ -106,11 +106,17 @@ from the build cache (below).
     frozen top's short repair on that result; run 1 of it left three
     shorts, run 2 none, and why the two routes differ is not known
     (`runs/top_eco_short_repair_r02.rst`).
-- **Release 1.0** is not made. The four verdicts above come from sign-off
-  runs on databases that this build made stage by stage, on a build cache
-  kept from earlier builds: `make signoff` on a clean checkout, which
-  rebuilds every level and stage from the committed files, was not run,
-  as it takes longer than one working session on this machine.
+- **Release 1.0** is not made yet. The four verdicts above come from
+  sign-off runs on databases that were made stage by stage on a kept build
+  cache. The release build, `make signoff RELEASE=1` on a clean clone of
+  commit 7af5f7d with an empty build folder, is running and has not
+  finished (`runs/release_1_0.rst`). The whole build takes about ten hours
+  on this machine, which is longer than one working session. The stages it
+  has finished so far are the slice, the slice's ECO, the top through
+  detailed routing, and the top's first three post-route stages. Each of
+  them wrote a netlist and SDC byte for byte equal to the kept build's.
+  With `--release`, the kept build's four configurations also give
+  SIGNOFF PASS.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -235,7 +241,7 @@ between slices, and no banned cell after the ECO.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: model self-test, vectors, lock, design, bench, mutants and coverage of both levels, the four-state reset check, the kit update and its check, the ECO's wire type encoding (`make eco-wire-test`), the slice flow through placement with its checks, and the early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS and their kit-update ECO, runs `signoff run` on all four, then the project's own checks on each set (hours, outside CI) |
+| `make signoff` | rebuilds both levels to GDS and their kit-update ECO, runs `signoff run` on all four, then the project's own checks on each set (about ten hours, outside CI; without `-j`); `RELEASE=1` gives the four runs the command's release bars |
 | `make model` | the rumur model checks (outside CI, about 2 minutes) |
 | `make slice-final`, `make top-final` | the flow of each level to GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make scan-sim`, `make reset-xcheck` | scan shift through every chain, four-state reset simulation |
