@@ -485,6 +485,12 @@ been written, ``build/handoff/MANIFEST.txt`` lists every file under
 ``build/handoff`` with its SHA-256 in the format of ``sha256sum``, so
 ``sha256sum -c MANIFEST.txt`` in that folder checks a copy.
 
+Release 1.0 is the hand-off written from the release build of commit
+7af5f7d. Its manifest lists the same 136 files as the kept build's, 116 of
+them with the same SHA-256. Of the other 20, each SPEF differs only in its
+date line, each sign-off report in its folders and times, and ``strmcmp``
+finds each GDS equal in layout (Release 1.0 build, section 4).
+
 The sources of each configuration are given in the following table, relative
 to ``build/``. Each can be given on make's command line
 (``HANDOFF_RESULTS_<configuration>``, ``HANDOFF_VIEWS_<state>``,
@@ -568,10 +574,6 @@ Stream port registers       frozen: the output group's farthest register,
                             another leaf (39.4 ps at most after)
 Top ECO clock slew          59.84 ps at TT against 60 ps, 0.16 ps inside
                             the limit, at ``g_link[0].u_link/result_data[26]``
-Release 1.0                 not made: ``make signoff RELEASE=1`` on a clean
-                            checkout of commit 7af5f7d is running and has
-                            not finished; every verdict so far comes from
-                            stage by stage builds on a kept build cache
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

@@ -69,3 +69,7 @@ top_eco_r04,tracery_dwc,kit-update ECO with the stream and clock slew steps (SIG
 top_eco_round2_r01,tracery_dwc,second ECO round on its own result (SIGNOFF FAIL: 2 shorts on M2 between held clock wires and hold buffers; timing and clocks pass),0.007498,0.000,0.006257,0,2 shorts,n/a,n/a,daa18f1
 top_eco_short_repair_r01,tracery_dwc,short repair of the top ECO (FAIL: the legalizer put both moved drivers back on their old sites; 3 shorts after),n/a,n/a,n/a,0,3 shorts,n/a,n/a,546999a
 top_eco_short_repair_r02,tracery_dwc,short repair of the top ECO with old sites held (0 shorts after; SIGNOFF PASS),0.007645,0.000,0.006088,0,0,3045.85,n/a,2854f72
+release_1_0_slice,dwc_slice,release 1.0 signoff with --release (routed; SIGNOFF PASS; every figure equal to slice run 12),0.001,0.000,0.007,0,0,4260.5,n/a,7af5f7d
+release_1_0_slice_eco,dwc_slice,release 1.0 kit-update ECO signoff with --release (routed; SIGNOFF PASS; every figure equal to slice ECO run 8),0.003,0.000,0.008,0,0,4260.8,n/a,7af5f7d
+release_1_0_top,tracery_dwc,release 1.0 signoff with --release (routed; SIGNOFF PASS; every figure equal to top short-repair run 5),0.019228,0.000,0.010538,0,0,3027.03,n/a,7af5f7d
+release_1_0_top_eco,tracery_dwc,release 1.0 kit-update ECO signoff with --release (routed; SIGNOFF PASS; every figure equal to top ECO short repair run 2),0.007645,0.000,0.006088,0,0,3045.85,n/a,7af5f7d

@@ -29,10 +29,11 @@ run 12, from a clean build of commit 337b21b), `dwc_slice_eco` (slice ECO
 run 8, judged again on this build's cache), `tracery_dwc` (top short-repair
 run 5, commit 3607e1e) and `tracery_dwc_eco` (top ECO short repair run 2,
 commit 2854f72). The project's own checks (`make signoff-scripts`) pass on
-the frozen and the ECO levels. Release 1.0
-is **not made**: its figures must come from `make signoff` on a clean
-checkout, and this build reached the signed-off databases stage by stage
-from the build cache (below).
+the frozen and the ECO levels. **Release 1.0** is made from commit 7af5f7d:
+the release build from a clean clone with an empty build folder gave SIGNOFF
+PASS on all four configurations with the command's release bars, and every
+figure of its reports equals the kept build's (below and
+`runs/release_1_0.rst`).
 
 - **Slice, frozen (slice run 12).** SIGNOFF PASS, 28 checks: setup +0.97 ps
   at SS, hold +7.24 ps at FF and +10.19 ps at SS, IR drop 0.134% VDD and
@@ -106,17 +107,20 @@ from the build cache (below).
     frozen top's short repair on that result; run 1 of it left three
     shorts, run 2 none, and why the two routes differ is not known
     (`runs/top_eco_short_repair_r02.rst`).
-- **Release 1.0** is not made yet. The four verdicts above come from
-  sign-off runs on databases that were made stage by stage on a kept build
-  cache. The release build, `make signoff RELEASE=1` on a clean clone of
-  commit 7af5f7d with an empty build folder, is running and has not
-  finished (`runs/release_1_0.rst`). The whole build takes about ten hours
-  on this machine, which is longer than one working session. The stages it
-  has finished so far are the slice, the slice's ECO, the top through
-  detailed routing, and the top's first three post-route stages. Each of
-  them wrote a netlist and SDC byte for byte equal to the kept build's.
-  With `--release`, the kept build's four configurations also give
-  SIGNOFF PASS.
+- **Release 1.0 (commit 7af5f7d).** `make signoff RELEASE=1` on a clean
+  clone with an empty build folder rebuilt every stage of both levels and of
+  their ECO, and each stage's netlist and SDC is byte for byte equal to the
+  kept build's. With `--release`, the sign-off runs on that build gave
+  SIGNOFF PASS: `dwc_slice` 29 checks, `tracery_dwc` 30, `dwc_slice_eco` 30
+  and `tracery_dwc_eco` 31, the check `record` against `runs/signoff.csv`
+  included. Every figure of the four reports equals the kept build's, but
+  the RTL simulation's wall time. The project's checks passed on both sets,
+  each report equal to the kept build's, and `make handoff` wrote the same
+  136 files, with the same contents but for dates in the SPEF, the
+  reports' folders and times, and the GDS, which `strmcmp` finds equal. The make was stopped by the end of a
+  working session in the top's short repair; the rest ran as the steps of
+  its recipes, from the same clone and build folder (`runs/release_1_0.rst`).
+  The whole build takes about ten hours on this machine.
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. One change followed, with its reason in the IR reports of slice run 7 and
@@ -166,6 +170,7 @@ run that measured it.
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
 | Top ECO | no negative slack under the updated kit, as frozen otherwise | SIGNOFF PASS: setup +7.6 ps at SS (the frozen database under the updated kit -23.1 ps on the ECO's extraction), hold +6.1 ps at FF, clock slew 59.84 ps at TT, port skew 28.2 ps, 0 signal slew pins, IR 1.415% VDD and 1.319% VSS, 171.3 mW, DRC, LVS and routing clean, outline, pins, ports and logic as frozen; 231 cells added and 22 resized over its three stages | top ECO run 4, top ECO round 2 run 1, top ECO short repair run 2 (commit 2854f72), `signoff run signoff/tracery_dwc_eco.toml` |
 | Top ECO, project checks | as frozen; insertion at most 600 ps | flat timing: setup +2.8 ps at SS, hold +4.9 ps at FF (func) and +3.6 ps (shift), all four pass; clock report at SS, TT and FF: latest register 579.2 ps at SS, skew 86.2 / 75.0 / 70.3 ps, stream means 543.5 and 526.8 ps at SS (farthest 39.4 ps from its mean); memory clock pins, SLVT share 13.9% (no SLVT state cell), floorplan, scan shift (88 chains) and the four-state reset check pass | `make signoff-scripts SIGNOFF_OUT=build/signoff_eco ...` on slice ECO run 8 and top ECO short repair run 2 (commit 2854f72) |
+| Release 1.0 | SIGNOFF PASS from a clean checkout | `make signoff RELEASE=1`: SIGNOFF PASS on all four configurations with `--release`; every stage netlist and SDC and every report figure but the RTL simulation time equal to the kept build's | release 1.0 at commit 7af5f7d (`runs/release_1_0.rst`) |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
 so no bench run can catch them. An inverted bit of one bank's registered
