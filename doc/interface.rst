@@ -106,11 +106,11 @@ Scan chains 0 to 23 are the top's own. Chain ``24 + 16 * s + k`` is chain
 -----------
 
 Both streams transfer on a rising ``clk`` edge at which valid and ready are
-both 1. Valid never depends on ready. The input side counts accepted
-transfers. The transfer with position count 575, or any transfer with
-``in_last`` set, ends the frame, and the next transfer is position 0. A
-mismatch (``in_last`` without count 575, or count 575 without ``in_last``)
-sets FRAME_ERROR.
+both 1. Valid never depends on ready, and ``in_valid`` may fall without a
+transfer. The input side counts accepted transfers. The transfer with
+position count 575, or any transfer with ``in_last`` set, ends the frame, and
+the next transfer is position 0. A mismatch (``in_last`` without count 575,
+or count 575 without ``in_last``) sets FRAME_ERROR.
 
 An early end of frame (``in_last`` at a count other than 575) is handled
 exactly like position 575. It queues an end of frame, the frame is read out
@@ -121,9 +121,9 @@ for at least the next two cycles, so that the references written for the
 last positions are in place before position 0 of the next frame is read.
 
 ``in_ready`` is 1 only while the core is out of reset, no CLEAR runs,
-``CTRL.ENABLE`` is 1 or a frame is in progress, and the event queue has
-room. Clearing ``CTRL.ENABLE`` stops input at the next frame boundary, that
-is after the end of the frame in progress.
+``CTRL.ENABLE`` is 1 or a frame is in progress, and fewer than 8 accepted
+positions wait (section 5). Clearing ``CTRL.ENABLE`` stops input at the next
+frame boundary, that is after the end of the frame in progress.
 
 Every frame that ends produces exactly 576 output beats, in position order,
 with ``out_last`` on the beat of position 575. ``out_data`` carries the
@@ -138,7 +138,7 @@ only while ``out_valid`` is 1. Once ``out_valid`` is 1 it stays 1, with
 Events of the next frame are applied only after the last READ of the
 previous frame's readout, so every output frame is the result of all events
 up to its own end of frame and of none after it. Input beats of the next
-frame may be accepted during a readout while the event queue has room.
+frame may be accepted during a readout, as section 5 gives.
 
 3. Registers
 ============
@@ -149,11 +149,15 @@ answered in the ``pclk`` domain with no wait state. All others lie behind a
 request and acknowledge bridge into the core domain and are answered after a
 few ``pclk`` cycles of wait states. Unmapped addresses read as 0, and writes
 to them are ignored without error. Writes to read-only registers and fields
-are ignored without error as well. ``apb_rdata`` changes only at the edge at
-which ``apb_ready`` rises, and holds its value between accesses.
+are ignored without error as well. ``apb_ready`` is 1 only in the last cycle
+of an access phase. ``apb_rdata`` changes only at the edge at which
+``apb_ready`` rises, and holds its value between accesses, but an APB reset
+sets it to 0.
 
-The wait states of one access are listed in the following table, for
-``clk`` at 1.0 GHz and ``pclk`` at 100 MHz. A testbench must accept 0 to 8.
+``clk`` must be no slower than ``pclk``. The wait states of one access are
+listed in the following table, for ``clk`` at 1.0 GHz and ``pclk`` at
+100 MHz, and a testbench must accept 0 to 8. At other clock ratios the number
+of wait states of a bridged access is free, but at most 32.
 
 =================================================  ===========
 Access                                             Wait states
@@ -190,7 +194,9 @@ of each channel block are unmapped.
 ----------------
 
 A core reset sets CTRL, THRESHOLD and every slice register to 0. An APB reset
-sets STATUS and IRQ_ENABLE to 0. WEIGHT reads back zero-extended.
+sets FRAME_DONE, FRAME_ERROR, BUSY and IRQ_ENABLE to 0 and CORE_RESET to 1.
+BUSY and CORE_RESET then follow the core within 3 ``pclk`` cycles after the
+reset ends. WEIGHT reads back zero-extended.
 
 3.2 Refused writes
 ------------------
@@ -202,17 +208,20 @@ a refused WEIGHT write does not arm the CLEAR of section 3.3. A CTRL write
 with CLEAR at 0 is always taken. Reads are always taken.
 
 The engine is busy from the first accepted input of a frame until the
-transfer of that frame's last output beat, and while a CLEAR runs. The core's
-busy state rises 2 edges after the first accepted input and falls 2 edges
-after the last beat's transfer.
+transfer of that frame's last output beat, and while a CLEAR runs. With the
+edge that accepts a frame's first input counted as edge 0, as in section 5,
+the core's busy state rises at edge 1. It falls at the second edge after the
+transfer of the frame's last beat, unless another frame or a CLEAR keeps it
+at 1. For a CLEAR it rises at the first edge after the core takes the write
+that starts it, and it stays 1 until the CLEAR ends.
 
 3.3 CLEAR
 ---------
 
 A CLEAR zeroes every accumulator and every reference, with ``in_ready`` at 0.
 It runs after every core reset, on a write of ``CTRL.CLEAR`` (taken as
-above), and on the first write that sets ``CTRL.ENABLE`` after a write to any
-WEIGHT register. When a write sets both CLEAR and ENABLE, the CLEAR runs
+above), and on a write that sets ``CTRL.ENABLE`` after a WEIGHT write that no
+CLEAR has followed. When a write sets both CLEAR and ENABLE, the CLEAR runs
 first. A CLEAR runs from the core's register write that starts it, so
 ``in_ready`` is 0 from that write until both the accumulators and the
 references are zero. It takes 195 cycles of ``clk``. After a core reset,
@@ -226,14 +235,19 @@ starts.
 FRAME_DONE is set when the last output beat of a frame is transferred.
 FRAME_ERROR is set on an ``in_last`` mismatch (section 2.1). Both are sticky
 in the ``pclk`` domain and cleared by writing 1. A set and a clear in the same
-``pclk`` cycle leave the bit set. Two events closer together than the bridge's
-synchronizers can record one set. An event is recorded 2 to 4 ``pclk`` cycles
-after it happens in the core, or up to 64 ``clk`` cycles later when another
-event came just before it, and is never lost outside a reset. ``irq`` is the
-OR of
-``STATUS[2:1] & IRQ_ENABLE[2:1]``, registered on ``pclk``. BUSY and
-CORE_RESET are the core's busy and reset states as seen through two-flop
-synchronizers, so they lag the core by up to three ``pclk`` cycles.
+``pclk`` cycle leave the bit set. An event reaches the ``pclk`` side one
+``clk`` cycle after it is raised in the core, but no sooner than 64 ``clk``
+cycles after the previous event of the same bit reached it. Events of one bit
+that wait at the same time reach it together and are recorded as one set. An
+event is recorded 2 to 4 ``pclk`` cycles after it reaches the ``pclk`` side,
+and is never lost outside a reset. ``irq`` is the OR of
+``STATUS[2:1] & IRQ_ENABLE[2:1]``, registered on ``pclk``.
+
+BUSY and CORE_RESET are the core's busy and reset states as seen through
+two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles.
+BUSY is 1 while the core's logic is in reset, which starts one ``clk`` edge
+after the reset that CORE_RESET shows (section 4), and it stays 1 through the
+CLEAR that follows.
 
 4. Resets
 =========
@@ -283,10 +297,11 @@ While the APB side is in reset, ``apb_ready`` and ``irq`` are 0 and the core
 goes on with its frame and readout. An access that the bridge had already
 passed to the core completes there, and its answer is dropped. ``presetn``
 must stay low for at least 4 periods of ``pclk``. After an APB reset the
-bridge takes the core as in reset until its synchronizer shows otherwise, so
-STATUS.CORE_RESET reads 1 and core and slice accesses end with ``apb_slverr``
-for up to 3 ``pclk`` cycles. FRAME_DONE and FRAME_ERROR events raised before
-the first ``pclk`` edge after an APB reset ends are dropped.
+bridge takes the core as in reset until its synchronizer shows otherwise
+(section 3.1), so core and slice accesses may end with ``apb_slverr`` for up
+to 3 ``pclk`` cycles. A FRAME_DONE or FRAME_ERROR event is dropped when it
+reaches the ``pclk`` side (section 3.4) before the first ``pclk`` edge after
+an APB reset ends.
 
 4.3 Both resets
 ---------------
@@ -317,8 +332,12 @@ The event queue issues one EVENT every two cycles at most, the first one 4
 edges after its input is accepted. The first READ follows the last EVENT of a
 frame by 2 cycles, READs are issued at exactly ``REQUANT_COUNT / 4`` per cycle
 while the gather has credits, and the next frame's first EVENT follows the
-last READ by 2 cycles. Input is accepted during a readout until 8 positions
-are waiting.
+last READ by 2 cycles.
+
+An accepted position waits until the encoder drops it as a non-event or the
+queue issues it, so the positions in the encoder's three stages count among
+those waiting. During a readout, input is accepted while fewer than 8
+accepted positions wait, and the rate below that is free.
 
 The throughput figures printed by the testbench's workload are defined in the
 following table, with the limits that apply to them.
@@ -331,7 +350,7 @@ Figure                 Counted                                          Limit
                        frame that starts with the engine idle
 ``readout_cycles``     first to last output transfer of a frame, plus   times ``REQUANT_COUNT``,
                        1, with ``out_ready`` held at 1                  at most 2,400
-``frame_period``       first output transfers of two sustained full     about 1,152 + 2,304 /
+``frame_period``       first output transfers of two sustained full     at most 1,170 + 2,304 /
                        frames                                           ``REQUANT_COUNT``
 ``requantizers``       ``INFO.REQUANT_COUNT``                           1 to 4
 =====================  ===============================================  ==========================

@@ -99,7 +99,8 @@ readout. Each slice reads the four accumulators of a position, requantizes
 them and returns them, and the gather sends one 128-bit beat for each
 position. FRAME_DONE is set when the beat of position 575 is transferred.
 Events of the next frame are issued only after the frame's last READ, while
-input of the next frame is accepted as long as the queue has room.
+input of the next frame is accepted as section 5 of the Tracery-DWC interface
+specification gives.
 
 2.2 Configuration
 -----------------
@@ -107,11 +108,13 @@ input of the next frame is accepted as long as the queue has room.
 Thresholds, weights, biases, multipliers and shifts are written over APB
 while ``CTRL.ENABLE`` is 0 and the engine is idle. Thresholds stay in the
 core side of the register file. The other values are stored in the slices and
-reached over the configuration bus. Writing ``CTRL.ENABLE`` to 1 after any
-weight write first runs a CLEAR, which zeroes the accumulators and the
-references together, so the accumulators once more equal the convolution of
-the references under the new weights. Biases, multipliers, shifts and
-thresholds act only on later readouts and events and need no CLEAR.
+reached over the configuration bus. New weights need a CLEAR, which zeroes
+the accumulators and the references together, so that the accumulators once
+more equal the convolution of the references under the new weights. The write
+that sets ``CTRL.ENABLE`` runs one first when a weight write has not been
+followed by a CLEAR (Tracery-DWC interface specification, section 3.3).
+Biases, multipliers, shifts and thresholds act only on later readouts and
+events and need no CLEAR.
 
 2.3 Special cases
 -----------------
@@ -181,16 +184,15 @@ at which the logic behind it is reset, and it opens before the logic leaves
 reset, while ``in_ready`` and ``out_valid`` are still held low by their
 registers.
 
-A core reset sets CTRL, THRESHOLD and every slice register to 0, abandons the
-frame and readout, and starts a CLEAR. An APB reset sets STATUS and
-IRQ_ENABLE to 0 and leaves the core running. The minimum lengths follow from
-the slower clock. ``rst_n`` must stay low for 4 ``pclk`` periods (40 ``clk``
-cycles), because the APB side sees CORE_RESET through a two-flop synchronizer
+A core reset abandons the frame and readout and starts a CLEAR, and an APB
+reset leaves the core running. The minimum lengths follow from the slower
+clock. ``rst_n`` must stay low for 4 ``pclk`` periods (40 ``clk`` cycles),
+because the APB side sees CORE_RESET through a two-flop synchronizer
 that lags by up to three ``pclk`` cycles. ``presetn`` must stay low for 4
 ``pclk`` periods, long enough to clear the ``pclk`` half of the bridge and its
-synchronizers. The observable
-outcome of each reset alone and of both is given in section 4 of the
-Tracery-DWC interface specification.
+synchronizers. The reset values of the registers are given in section 3.1 of
+the Tracery-DWC interface specification, and the observable outcome of each
+reset alone and of both in its section 4.
 
 4. Top units
 ============
@@ -224,9 +226,9 @@ reaches the slice, and an EVENT uses all nine banks. The queue therefore
 leaves two cycles between an EVENT and any command before or after it. READs
 may follow each other every cycle, because positions ``p``, ``p+1`` and
 ``p+2`` lie in different banks. The READs of a readout are paced by the
-slices' channel buffers and by credits from the gather. CLEAR is issued after
-a core reset, on ``CTRL.CLEAR``, and on the first enable after a weight write,
-and it zeroes the accumulator banks and the reference memories together with
+slices' channel buffers and by credits from the gather. CLEAR is issued in
+the cases of section 3.3 of the Tracery-DWC interface specification, and it
+zeroes the accumulator banks and the reference memories together with
 ``in_ready`` low.
 
 4.3 Output gather
@@ -429,7 +431,8 @@ With ``out_ready`` held high the readout issues 576 READs at one every
 
 Events of the next frame wait for the last READ, so sustained full frames
 follow each other every ``1,152 + 2,304 / REQUANT_COUNT`` cycles plus the
-two spacings of section 4.2. The figures for each accepted count are given in
+two spacings of section 4.2, inside the limit of section 5 of the Tracery-DWC
+interface specification. The figures for each accepted count are given in
 the following table.
 
 ===============  ==================  ======================
