@@ -265,16 +265,24 @@ module event_queue
   // Engine busy
   // ---------------------------------------------------------------------------
 
+  // Each term holds until the next one has been loaded: frame_closed covers
+  // the edge at which frames_pending takes the closed frame, and
+  // clear_request the edge at which clear_pending takes the request. So busy
+  // has no idle edge from a frame's first input to its last beat, nor from a
+  // taken CLEAR to the CLEAR's end.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames_pending <= '0;
       engine_busy    <= 1'b1;
     end else begin
       frames_pending <= frames_pending + 4'(frame_closed) - 4'(frame_done);
-      engine_busy    <= clear_pending
+      engine_busy    <= clear_request
+                      | clear_pending
                       | clear_start
                       | clear_active
                       | frame_open
+                      | frame_closed
                       | (frames_pending != '0);
     end
   end
