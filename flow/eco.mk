@@ -14,6 +14,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 KIT_UPDATE_FILES = $(KIT_UPDATE_DONT_USE) $(KIT_UPDATE_SET_RC) $(KIT_UPDATE_RULES)
 
 ECO_THREADS ?= 8
+TOP_ECO_THREADS ?= 12
 
 # Read when a stage runs, after the kit update has written the list.
 ECO_DONT_USE = $(DONT_USE_PLACE) $(shell cat $(KIT_UPDATE_DONT_USE) 2>/dev/null)
@@ -114,7 +115,7 @@ TOP_REPAIR_ARGS = DONT_USE_CELLS="$(DONT_USE_PLACE)" HOLD_SLACK_MARGIN=$(TOP_REP
                   DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)
 TOP_REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_OUT) \
-                  TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                  TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                   $(TOP_REPAIR_ARGS)
 
 TOP_REPAIR_INPUTS = $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
@@ -160,7 +161,7 @@ TOP_ECO_VIEWS    = $(TOP_ECO_OUT)/views
 # The top is timed on the ECO slice's views and merged with its GDS.
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_OUT) \
-               TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(ECO_THREADS) \
+               TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(TOP_ECO_ARGS)
 
 TOP_ECO_VIEW_INPUTS = $(ECO_MK_DIR)/eco.mk $(SLICE_ECO_STAMPS)/final $(TOP_SLICE_SDC) \

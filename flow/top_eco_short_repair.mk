@@ -22,7 +22,7 @@ TOP_ECO_SHORT_LOGS     = $(TOP_ECO_SHORT_OUT)/stage_logs
 
 TOP_ECO_SHORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_SHORT_OUT) \
-                     TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                     TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ECO_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                      LAYER_PARASITICS_FILE=$(ECO_DIR)/top_rc.tcl $(TOP_ECO_SHORT_ARGS)
 
 TOP_ECO_SHORT_INPUTS = $(ECO_MK_DIR)/top_eco_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \

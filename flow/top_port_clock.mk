@@ -33,7 +33,7 @@ TOP_PORT_LOGS     = $(TOP_PORT_OUT)/stage_logs
 
 TOP_PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_PORT_OUT) \
-                TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                 $(TOP_REPAIR_ARGS) $(ECO_PORT_ARGS)
 
 TOP_PORT_INPUTS = $(ECO_MK_DIR)/top_port_clock.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \

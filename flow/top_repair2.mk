@@ -20,7 +20,7 @@ TOP_REPAIR2_LOGS     = $(TOP_REPAIR2_OUT)/stage_logs
 
 TOP_REPAIR2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR2_OUT) \
-                   TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                   TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                    $(TOP_REPAIR_ARGS)
 
 TOP_REPAIR2_INPUTS = $(ECO_MK_DIR)/top_repair2.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \

@@ -24,7 +24,7 @@ TOP_SHORT_LOGS     = $(TOP_SHORT_OUT)/stage_logs
 
 TOP_SHORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_SHORT_OUT) \
-                 TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(ECO_THREADS) \
+                 TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_ECO_THREADS) \
                  $(TOP_SHORT_ARGS)
 
 TOP_SHORT_INPUTS = $(ECO_MK_DIR)/top_short_repair.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \

@@ -33,7 +33,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(SLICE_VIEWS)/dwc_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # ------------------------------------------------------------------------------
 # Corners and Vt
