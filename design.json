@@ -55,7 +55,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=reset_bypass"
+      "+test=reset_bypass",
+      "+test=busy_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,13 @@ module tracery_dwc_tb;
   localparam int     STATUS_MARGIN   = 60;
   localparam int     WAIT_LIMIT      = 20000;
 
+  // Setup edges against a frame's last input. The low end starts two cycles
+  // early because the bridge's request synchronizer delays the decision.
+  localparam int     SWEEP_FIRST     = -12;
+  localparam int     SWEEP_LAST      = 20;
+  localparam int     TAIL_BEATS      = 20;
+  localparam int     POST_EDGES      = 4;
+
   // Record kinds of the vector files
   localparam logic [3:0] KIND_STEP        = 4'h1;
   localparam logic [3:0] KIND_FRAME       = 4'h2;
@@ -251,9 +258,12 @@ module tracery_dwc_tb;
   bit           input_locked = 1'b1;
   longint       input_start [HISTORY];
 
-  bit           flush_request = 1'b0;
+  bit           flush_request    = 1'b0;
+  int           tail_hold        = 0;
+  longint       last_input_cycle = 0;
 
-  // Source: valid stays up until the transfer, gaps come only between beats
+  // Source: valid stays up until the transfer, gaps come only between beats.
+  // The last tail_hold beats of the queue wait until the test releases them.
   always @(posedge clk) begin
     if (in_valid && in_ready && beat_queue.size() != 0)
       void'(beat_queue.pop_front());
@@ -262,7 +272,7 @@ module tracery_dwc_tb;
       in_valid <= 1'b0;
       flush_request = 1'b0;
     end else if (!in_valid || in_ready) begin
-      if (beat_queue.size() != 0 && !chance(GAP_STREAM, gap_percent)) begin
+      if (beat_queue.size() > tail_hold && !chance(GAP_STREAM, gap_percent)) begin
         in_valid <= 1'b1;
         in_last  <= beat_queue[0][128];
         in_data  <= beat_queue[0][127:0];
@@ -292,6 +302,7 @@ module tracery_dwc_tb;
         if (in_last || in_position == FRAME_POSITIONS - 1) begin
           if (in_last && in_position != FRAME_POSITIONS - 1)
             hold_cycles = 2;
+          last_input_cycle = clk_cycle;
           in_position = 0;
           input_frames++;
         end else begin
@@ -512,6 +523,14 @@ module tracery_dwc_tb;
     else if ((data & mask) !== (value & mask))
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
   endtask
+
+  // Cycle count at the last setup edge
+  longint setup_cycle = 0;
+
+  always @(posedge pclk) begin
+    if (apb_sel && !apb_enable)
+      setup_cycle = clk_cycle;
+  end
 
   // apb_rdata changes only with apb_ready
   logic [31:0] rdata_seen = '0;
@@ -1245,6 +1264,101 @@ module tracery_dwc_tb;
     run_to_end();
   endtask
 
+  // A BIAS or CLEAR write whose setup edge lies offset cycles from the
+  // frame's last input. The last beats are held back and released a counted
+  // number of clk edges after a pclk edge, which moves the last input against
+  // the pclk grid one cycle per point.
+  task automatic busy_point(input int beats, input bit clear_write, input int offset, input int step);
+    logic [11:0] address;
+    logic [31:0] bias;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          tail;
+    int          frames;
+    int          release_delay;
+    int          landed;
+    string       name;
+
+    run_to_step(step);
+    address = 12'h424 + 12'(64 * ((offset - SWEEP_FIRST) % CHANNELS));
+    apb_read(address, bias, error);
+
+    // A bias step of 2^22 saturates every output of the channel
+    data = bias ^ 32'h0040_0000;
+    name = $sformatf("BIAS at %h", address);
+    if (clear_write) begin
+      address = ADDR_CTRL;
+      data    = CTRL_CLEAR;
+      name    = "CLEAR";
+    end
+
+    // Frame up to its held tail, with CTRL.ENABLE cleared inside it
+    apb_write_expect(ADDR_CTRL, CTRL_ENABLE, EXPECT_OK, error);
+    tail      = beats < TAIL_BEATS ? beats : TAIL_BEATS;
+    tail_hold = tail;
+    frames    = input_frames;
+    run_to_step(step + 1);
+    if (beats == FRAME_POSITIONS) begin
+      wait_input(100);
+      apb_write_expect(ADDR_CTRL, 32'h0, EXPECT_OK, error);
+    end
+    wait_input(beats - tail);
+
+    // The setup edge comes two pclk periods after the request is posted, and
+    // the last held beat is taken tail edges after the release delay
+    release_delay = (POST_EDGES + 2) * int'(PCLK_PERIOD_NS / clk_period_ns) - tail - offset;
+    @(posedge pclk);
+    fork
+      begin
+        repeat (POST_EDGES) @(posedge pclk);
+        apb_access(address, 1'b1, data, rdata, error, aborted);
+      end
+      begin
+        repeat (release_delay) @(posedge clk);
+        #0.2;
+        tail_hold = 0;
+      end
+    join
+
+    landed = int'(setup_cycle - last_input_cycle);
+    if (input_frames != frames + 1)
+      fail($sformatf("offset %0d: the %0d-position frame did not end", offset, beats));
+    else if (landed != offset)
+      fail($sformatf("offset %0d: setup edge landed %0d cycles from the last input", offset, landed));
+    if (aborted)
+      fail($sformatf("offset %0d: %s write dropped", offset, name));
+    else if (!error)
+      fail($sformatf("offset %0d: %s write taken around the end of a %0d-position frame", offset, name,
+                     beats));
+
+    // A frame of one position can't start with CTRL.ENABLE at 0, so the swept
+    // write meets ENABLE at 1. The same write once ENABLE is cleared must be
+    // refused by busy alone.
+    if (beats != FRAME_POSITIONS) begin
+      apb_write_expect(ADDR_CTRL, 32'h0, EXPECT_OK, error);
+      apb_write_expect(address, data, EXPECT_ERROR, error);
+    end
+    if (!clear_write)
+      apb_check(address, bias, 32'hFFFF_FFFF);
+  endtask
+
+  // Full frames, then frames of one position
+  task automatic test_busy_sweep();
+    int sizes [2] = '{FRAME_POSITIONS, 1};
+    int step;
+
+    step = 1;
+    foreach (sizes[size])
+      for (int kind = 0; kind < 2; kind++)
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+          busy_point(sizes[size], kind == 1, offset, step);
+          step += 2;
+        end
+    run_to_end();
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1298,6 +1412,7 @@ module tracery_dwc_tb;
       "apb_reset":    test_apb_reset();
       "both_resets":  test_both_resets();
       "reset_bypass": test_reset_bypass();
+      "busy_sweep":   test_busy_sweep();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

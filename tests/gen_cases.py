@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -1066,6 +1067,60 @@ def build_reset_bypass():
     return case
 
 
+def clear_shows(engine, frame, beats=POSITIONS):
+    # True when a CLEAR in front of the frame changes its output
+    kept = copy.deepcopy(engine)
+    cleared = copy.deepcopy(engine)
+    cleared.clear()
+    for position in range(beats):
+        kept.apply(position, frame[position])
+        cleared.apply(position, frame[position])
+    return kept.output_frame() != cleared.output_frame()
+
+
+def build_busy_sweep():
+    rng = random.Random(97)
+    case = Case("busy_sweep")
+    threshold = 6
+    background = room(rng)
+    config = realistic_config(rng, background, threshold)
+    case.configure(config)
+    case.frame(background)
+
+    # Changes under the thresholds never reach the references, so a CLEAR
+    # taken in front of any later frame changes its output
+    first = [list(values) for values in background]
+    for position in rng.sample(range(COLS, POSITIONS - COLS), 40):
+        first[position] = [clamp8(v + rng.randint(-threshold, threshold)) for v in first[position]]
+
+    # The second scene differs at four positions, each an event, so that the
+    # two scenes cost few records as they alternate
+    second = patch(first, rng, [100, 230, 345, 470], threshold)
+
+    # Frames of one position swap position 0 between two values
+    raised = [list(values) for values in first]
+    raised[0] = [clamp8(v + 40) for v in background[0]]
+    scenes = {POSITIONS: (first, second), 1: (raised, first)}
+
+    # A BIAS write and a CLEAR write at each of the 33 offsets of the
+    # testbench's sweep, first on full frames, then on frames of one
+    # position. The engine's state repeats every two points.
+    step = 1
+    for beats in (POSITIONS, 1):
+        for point in range(2 * 33):
+            frame = scenes[beats][point % 2]
+            if point < 2:
+                assert clear_shows(case.engine, frame, beats)
+            case.idle()
+            case.step(step)
+            case.frame(frame, beats=beats, last=beats - 1)
+            case.step(step + 1)
+            step += 2
+    case.idle()
+    case.check_status()
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "random": lambda: build_random(1, 6, True),
@@ -1078,6 +1133,7 @@ BUILDERS = {
     "apb_reset": build_apb_reset,
     "both_resets": build_both_resets,
     "reset_bypass": build_reset_bypass,
+    "busy_sweep": build_busy_sweep,
 }
 
 
@@ -1089,7 +1145,8 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs:
         path = BUILDERS[name]().save(arguments.out)
-        print(f"{path.relative_to(ROOT)}: {path.stat().st_size} bytes")
+        shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+        print(f"{shown}: {path.stat().st_size} bytes")
 
 
 if __name__ == "__main__":
