@@ -58,8 +58,7 @@ set core_edge [at_mean_arrival clk]
 
 # Commands, configuration accesses and the reset come from repeater registers
 # of the top in the north band directly above the slice, and results and read
-# data go to such registers. In shift the reset follows the top's rst_n pin
-# through the scan bypass instead and keeps the same budget. Budgets count
+# data go to such registers. Budgets count
 # from the slice's mean clock arrival, and the skew is half of the 100 ps
 # allowed across the hierarchy.
 #
@@ -75,13 +74,20 @@ set core_edge [at_mean_arrival clk]
 #   output -max   skew + wire + setup             50 + 15 + 50, taken as 120
 #   output -min   -(skew + hold)                  -50
 
-set command_inputs [get_ports {rst_n cmd_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set command_inputs [get_ports {cmd_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set result_outputs [get_ports {res_valid res_data[*] cfg_rdata[*]}]
 
 set_input_delay  {*}$core_edge -max 190 $command_inputs
 set_input_delay  {*}$core_edge -min 0   $command_inputs
 set_output_delay {*}$core_edge -max 120 $result_outputs
 set_output_delay {*}$core_edge -min -50 $result_outputs
+
+# In shift the reset follows the top's rst_n pin through the scan bypasses
+# of the top and the link. The tester's latest change at that pin, 1,000 ps,
+# and up to 300 ps of buffered wire across the top give its maximum, and the
+# minimum stays at the command inputs' 0.
+set_input_delay  {*}$core_edge -max 1300 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min 0    [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Scan ports

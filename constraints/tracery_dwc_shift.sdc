@@ -113,10 +113,15 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # Resets
 # -----------------------------------------------------------------------------
 
-# The tester holds both resets inactive while it shifts. Through the scan
-# bypass a reset pin reaches every register of its domain and both stream
-# ports, paths that only a reset pulse between shifts uses.
-set_case_analysis 1 [get_ports {rst_n presetn}]
+# Through the scan bypass a reset pin reaches every register of its domain,
+# the slices' reset pins and, through the output masks, in_ready and
+# out_valid. The tester changes each reset in a window after an edge of its
+# own clock at the shift period, so these paths are timed in this mode. The
+# window opens late enough to keep hold at the registers nearest the pins.
+set_input_delay {*}$core_edge -max 1000 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 500  [get_ports rst_n]
+set_input_delay {*}$apb_edge  -max 1000 [get_ports presetn]
+set_input_delay {*}$apb_edge  -min 500  [get_ports presetn]
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
@@ -136,3 +141,10 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk] \
     -comment "no phase between the clocks, bounded by set_max_delay"
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] \
     -comment "no phase between the clocks, bounded by set_max_delay"
+
+# rst_n reaches the pclk domain only at the first stage of the CORE_RESET
+# synchronizer, through the bypass in u_core_reset. In func the pin to that
+# block's first stage and the block's output to the synchronizer are each
+# bounded to 1,000 ps, so the path takes no second bound here.
+set_false_path -from [get_ports rst_n] -to [get_clocks pclk] \
+    -comment "asynchronous into the CORE_RESET synchronizer, both halves bounded in func"

@@ -164,11 +164,16 @@ maximum and minimum.
      - func
      - held at 0
      -
-   * - every functional port
+   * - every functional port but the resets
      - its own
      - shift
      - 2,000 and 0
      - 2,000 and 0
+   * - ``rst_n``, ``presetn``
+     - its own
+     - shift
+     - 1,000 and 500
+     -
    * - ``scan_in``, ``scan_out``
      - its chain's
      - shift
@@ -186,12 +191,22 @@ configuration of the top adds ``scan_out`` in ``func`` and every port in
 3.3 Resets and crossings
 ------------------------
 
-``rst_n`` and ``presetn`` are asynchronous and reach only their two-flop
-reset synchronizers. Each is bounded to 1,000 ps from its pin, without clock
-latency, and has no hold check. Paths between ``clk`` and ``pclk`` pass
-synchronizers or held data and are bounded to 1,000 ps in the same way. In
-``shift`` both resets are held at 1, because the tester keeps them inactive
-while it shifts.
+With ``test_mode`` at 0, ``rst_n`` and ``presetn`` are asynchronous and
+reach only their two-flop reset synchronizers. Each is bounded to 1,000 ps
+from its pin, without clock latency, and has no hold check. Paths between
+``clk`` and ``pclk`` pass synchronizers or held data and are bounded to
+1,000 ps in the same way.
+
+With ``test_mode`` at 1 the synchronizers are bypassed, and each reset pin
+reaches every register of its domain, the slices' reset pins and, through
+the output masks, ``in_ready``, ``out_valid``, ``apb_ready`` and ``irq``.
+These paths are timed in ``shift`` at the 5 ns shift period. The tester
+must therefore change a reset only while both clocks run at that period or
+slower, between 500 ps and 1,000 ps after a rising edge of the reset's own
+clock, counted as the other port budgets of section 3.2 are. The one path
+from ``rst_n`` into the ``pclk`` domain ends at the first stage of the
+CORE_RESET synchronizer and has no check in ``shift``, because its two
+halves are bounded in ``func``.
 
 4. Clock insertion
 ==================
@@ -323,7 +338,8 @@ After ``rst_n`` rises, the block clears its accumulators and references, and
 minimum. Every output is undefined from power-up until the first reset of
 its domain has reached the logic. With ``test_mode`` at 1 the synchronizers
 are bypassed, so the scan controller governs reset directly, and a core
-reset of one ``clk`` edge resets the core and the slices. The observable
+reset of one ``clk`` edge resets the core and the slices, when the reset
+keeps the window of section 3.3. The observable
 behavior of each reset is specified in section 4 of the Tracery-DWC
 interface specification.
 
@@ -347,7 +363,7 @@ Longest chain               211 flops, in a slice (the top's at most 159)
 Chain clocks                ``clk`` or ``pclk`` in the top, ``clk`` in the slices
 Shift clock                 5 ns (200 MHz) on ``clk`` and ``pclk``
 Shift settings              ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and
-                            ``presetn`` held at 1
+                            ``presetn`` at 1 while the chains shift
 Test pins                   ``test_mode``, ``scan_en``, ``scan_in[87:0]``,
                             ``scan_out[87:0]``, west edge on M4
 ==========================  ==================================================

@@ -318,9 +318,11 @@ reset input is low. The masked outputs are 0 at every rising edge of their
 clock that sees the input low, and an access or a transfer may start in the
 first cycle after the first rising edge that sees it high.
 
-The core logic and every slice take ``rst_n`` at the same edge, so a core
-reset of one rising edge of ``clk`` gives the outcome of section 4.1 in the
-core. The APB side can miss a core reset shorter than 4 periods of ``pclk``,
+These rules hold while each reset input changes only with both clocks at the
+5 ns scan shift period or slower, between 500 ps and 1,000 ps after a rising
+edge of its own clock (Tracery-DWC integration notes, section 3.3). The core
+logic and every slice take ``rst_n`` at the same edge, so a core reset of one
+rising edge of ``clk`` gives the outcome of section 4.1 in the core. The APB side can miss a core reset shorter than 4 periods of ``pclk``,
 so STATUS.CORE_RESET need not show it, and no APB access to a core or slice
 register may be in progress during it. ``presetn`` keeps its minimum length,
 and everything else in this section is as with ``test_mode`` at 0.

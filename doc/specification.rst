@@ -882,13 +882,17 @@ The command inputs are ``rst_n``, ``cmd_*``, ``cfg_valid``, ``cfg_write``,
 ``res_data`` and ``cfg_rdata``. The scan ports connect straight to the top's
 scan pins. In ``func`` the top keeps 200 ps at those pins, and up to 300 ps
 of buffered wire across the top is added. In ``shift`` the tester's 2,000 ps
-takes the place of the 200 ps. The port delays that follow are given in the
-following table.
+takes the place of the 200 ps. In ``shift`` the slice's ``rst_n`` follows
+the top's ``rst_n`` pin through the scan bypasses, so its maximum is the
+tester's latest change at that pin (Tracery-DWC integration notes, section
+3.3) plus the same 300 ps of wire. The port delays that follow are given in the following
+table.
 
 ===========================  =====  ============================  =======================
 Ports                        Mode   Maximum (ps)                  Minimum (ps)
 ===========================  =====  ============================  =======================
 command inputs               both   190 (50 + 125 + 15)           0 (53 - 50, taken as 0)
+``rst_n``                    shift  1,300 (1,000 + 300)           0
 result outputs               both   120 (50 + 15 + 50, rounded)   -50 (-(50 + 0))
 ``scan_in``, ``scan_out``    func   500 (200 + 300)               0
 ``scan_in``, ``scan_out``    shift  2,300 (2,000 + 300)           0

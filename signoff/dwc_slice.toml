@@ -64,6 +64,13 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.3]
 
+# In shift the reset comes from the top's rst_n pin through the scan
+# bypasses, so it keeps the tester's window there plus the top's wire.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 1.3]
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.19]

@@ -80,6 +80,20 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.2]
 
+# The resets in scan shift, where the bypass takes them to every register
+# of their domain. The tester changes them in this window after an edge of
+# their own clock, which opens late enough to keep hold at the registers
+# nearest the pins.
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.5, 1.0]
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["shift"]
+input_ns  = [0.5, 1.0]
+
 # Every other port in scan shift, at 2 ns of the 5 ns shift clock as for
 # the scan ports themselves.
 [[timing.port]]
