@@ -1,7 +1,7 @@
 # =============================================================================
 # clock_report.tcl  Insertion and skew of clk across the hierarchy
 # =============================================================================
-# Run as: STA_CORNER=SS SIGNOFF_DIR=build/signoff REPORT_FILE=FILE
+# Run as: STA_CORNER=SS CLOCK_LEVEL=frozen SIGNOFF_DIR=build/signoff REPORT_FILE=FILE
 #         sta -no_init -no_splash -exit scripts/clock_report.tcl
 
 source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
@@ -9,6 +9,19 @@ source [file join [file dirname [file normalize [info script]]] sta_common.tcl]
 set insertion_limit 600.0
 set skew_limit      100.0
 set slice_budget    300.0
+
+# The frozen design keeps 30 ps of the insertion limit at SS for the kit
+# update's wires (Tracery-DWC specification, section 9). CLOCK_LEVEL names
+# the design under test, and a run without it stops.
+set frozen_insertion_limit 570.0
+if {![info exists ::env(CLOCK_LEVEL)] || $::env(CLOCK_LEVEL) ni {frozen eco}} {
+  puts "clock_report: FAIL (CLOCK_LEVEL must be frozen or eco)"
+  exit 1
+}
+set clock_level $::env(CLOCK_LEVEL)
+if {$clock_level eq "frozen" && $::env(STA_CORNER) eq "SS"} {
+  set insertion_limit $frozen_insertion_limit
+}
 
 # Stream port registers, mean insertion from the corner pin clk and its
 # tolerance in ps for each corner (Tracery-DWC specification, section 9)
@@ -89,6 +102,7 @@ if {[catch {
     lassign [clock_arrival $pin] late mid
     dict set arrivals $name [list [expr {$late - $source_late}] [expr {$mid - $source_mid}]]
   }
+  report_line [format "  %-28s %s design at %s" "level" $clock_level $::env(STA_CORNER)]
   report_line [format "  %-28s %d register and %d memory clock pins" "sinks of clk" \
                  [expr {[dict size $sinks] - $memory_pins}] $memory_pins]
 

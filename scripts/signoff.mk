@@ -9,6 +9,8 @@ FLAT_CORNERS ?= SS FF
 # The clock report also reads TT, where the stream port targets have a range
 # of their own.
 CLOCK_CORNERS ?= SS TT FF
+# The frozen design has the tighter insertion limit at SS.
+CLOCK_LEVEL   ?= frozen
 STA          ?= sta -no_init -no_splash -exit
 
 SLICE_RUN := $(SIGNOFF_OUT)/dwc_slice
@@ -54,7 +56,7 @@ signoff-eco: slice-eco-final
 	ln -sfn ../signoff/dwc_slice_eco $(SIGNOFF_ECO_OUT)/dwc_slice; \
 	ln -sfn ../signoff/tracery_dwc_eco $(SIGNOFF_ECO_OUT)/tracery_dwc; \
 	$(MAKE) --no-print-directory -k signoff-scripts SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
-	  SCRIPTS_OUT=build/signoff_scripts_eco MEMORY_CLOCK_SUFFIX=_eco \
+	  SCRIPTS_OUT=build/signoff_scripts_eco MEMORY_CLOCK_SUFFIX=_eco CLOCK_LEVEL=eco \
 	  TOP_FINAL_CHECK=$(TOP_ECO_SIGNED_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
@@ -99,7 +101,7 @@ signoff-clocks:
 	@mkdir -p $(SCRIPTS_OUT)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  STA_CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	  STA_CORNER=$$corner CLOCK_LEVEL=$(CLOCK_LEVEL) SIGNOFF_DIR=$(SIGNOFF_OUT) \
 	  REPORT_FILE=$(SCRIPTS_OUT)/clock_report_$$corner.rpt \
 	    $(STA) scripts/clock_report.tcl > $(SCRIPTS_OUT)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -v '^Warning' $(SCRIPTS_OUT)/clock_report_$$corner.log; \
