@@ -127,6 +127,7 @@ TOP_CTS_INPUTS   := $(TOP_LATE_INPUTS) $(TOP_STAMPS)/place \
                     $(TOP_MK_DIR)/tracery_dwc/pre_cts.tcl $(TOP_MK_DIR)/tracery_dwc/clock_trunk.tcl \
                     $(TOP_MK_DIR)/tracery_dwc/scan_port_buffers.tcl \
                     $(TOP_MK_DIR)/tracery_dwc/clock_balance.tcl \
+                    $(TOP_MK_DIR)/tracery_dwc/post_cts.tcl \
                     $(TOP_COMMON)/cts_prepare.tcl $(TOP_COMMON)/cts_finish.tcl
 TOP_GRT_INPUTS   := $(TOP_LATE_INPUTS) $(TOP_STAMPS)/cts $(TOP_MK_DIR)/tracery_dwc/grt_layers.tcl \
                     $(TOP_MK_DIR)/tracery_dwc/grt_restore.tcl

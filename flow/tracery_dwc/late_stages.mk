@@ -27,7 +27,8 @@ export MEMORY_CLOCK_LIFT   = 2
 
 export CTS_SDC                = $(TOP_SDC)
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL           = $(FLOW_COMMON)/cts_finish.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export CTS_FINISH_TCL         = $(FLOW_COMMON)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER   = 20
