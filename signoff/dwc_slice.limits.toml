@@ -44,3 +44,11 @@ macro_mw.fakeregfile_128x64 = 2.0
 figure = "die_area_um2"               # 71.172 x 180.090 um at 52% utilization
 min    = 12817
 max    = 12818
+
+# ------------------------------------------------------------------------------
+# Power at the sustained workload, release 1.1
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"                   # bench workload at TT, whole run; 38.96 mW in release 1.0
+max    = 36.0

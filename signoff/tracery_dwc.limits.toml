@@ -108,3 +108,11 @@ max    = 2400
 figure = "die_area_um2"               # 430.272 x 215.136 um, 2:1, long side east-west
 min    = 92566
 max    = 92568
+
+# ------------------------------------------------------------------------------
+# Power at the sustained workload, release 1.1
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"                   # bench workload at TT, whole run; 170.7 mW in release 1.0
+max    = 158.0
