@@ -143,8 +143,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] \
     -comment "no phase between the clocks, bounded by set_max_delay"
 
 # rst_n reaches the pclk domain only at the first stage of the CORE_RESET
-# synchronizer, through the bypass in u_core_reset. In func the pin to that
-# block's first stage and the block's output to the synchronizer are each
-# bounded to 1,000 ps, so the path takes no second bound here.
-set_false_path -from [get_ports rst_n] -to [get_clocks pclk] \
-    -comment "asynchronous into the CORE_RESET synchronizer, both halves bounded in func"
+# synchronizer, through the bypass in u_core_reset. The tester's window
+# counts from the clk registers' mean arrival, so no bound of one core
+# period from the pin can hold there, and the synchronizer takes the change
+# asynchronously in any case. Its data check is therefore disabled in this
+# mode. In func the pin to that block's first stage and the block's output
+# to the synchronizer are each bounded to 1,000 ps.
+set_disable_timing -from CLK -to D [get_cells u_regfile/u_core_reset_sync/stage1*]

@@ -205,8 +205,9 @@ must therefore change a reset only while both clocks run at that period or
 slower, between 500 ps and 1,000 ps after a rising edge of the reset's own
 clock, counted as the other port budgets of section 3.2 are. The one path
 from ``rst_n`` into the ``pclk`` domain ends at the first stage of the
-CORE_RESET synchronizer and has no check in ``shift``, because its two
-halves are bounded in ``func``.
+CORE_RESET synchronizer, which takes the change asynchronously, and that
+stage's data check is disabled in ``shift``. Both halves of the path are
+bounded in ``func``.
 
 4. Clock insertion
 ==================
