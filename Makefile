@@ -17,9 +17,7 @@ all: test
 include flow/flow.mk
 include flow/top.mk
 include flow/eco.mk
-include flow/top_repair2.mk
 include flow/top_port_clock.mk
-include flow/top_short_repair.mk
 include flow/top_eco_clock.mk
 include flow/top_eco_round2.mk
 include flow/top_eco_short_repair.mk

@@ -1022,19 +1022,18 @@ uses buffers from ``BUFx4`` up, since its ``BUFx2`` buffers on long data
 wires came out over the limit once routed (top repair run 2). The
 post-route repair of the frozen top (``make top-repair-final``) is the same
 script with the installed kit and no clock delayed. Its route can leave
-slack that its repair did not see: top repair run 5 routed clean but read
--17.6 ps at SS behind two hold buffers that it had added, so the same
-script runs a second time on its routed database (``make
-top-repair2-final``). A third run (``make top-port-clock-final``) adds one
-step at its start, in ``flow/eco/port_clock.tcl``: each register with a
-timed path from an input or to an output of ``clk`` that lies more than
-40 ps before the mean clock arrival of those registers gets its clock
-through ``BUFx2`` cells, one for each 25 ps that it is early, since the sign-off
-allows each 50 ps from the mean (port skew). The last register of scan chain
-8, which drives ``scan_out[8]``, was 69.0 ps early after the second run. The
-repair then legalizes and routes the new cells with its own changes, and
-its hold repair covers the later capture. The database of that run is the
-frozen top as signed off, and the top's ECO starts from it.
+slack that its repair did not see, so the same script runs once more on its
+routed database (``make top-port-clock-final``), with steps on the clock at
+its start, in ``flow/eco/port_clock.tcl``. Each register with a timed path
+from an input or to an output of ``clk`` that lies more than 40 ps before
+the mean clock arrival of those registers gets its clock through ``BUFx2``
+cells, one for each 25 ps that it is early, since the sign-off allows each
+50 ps from the mean (port skew). Each register of the top that sees ``clk``
+before 485 ps at SS is delayed in the same way, and a tree buffer standing
+more than 30 um outside its loads moves to them. The repair then legalizes
+and routes the new cells with its own changes, and its hold repair covers
+the later capture. The database of that run is the frozen top as signed
+off, and the top's ECO starts from it.
 
 The ECO meets the targets of the frozen design and leaves no banned
 instance. Each level has a sign-off configuration of its own for the ECO,

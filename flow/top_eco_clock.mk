@@ -13,7 +13,7 @@
 # of slew at SS, lead the repair of eco.tcl, with its extraction before and
 # after and the banned-cell check. Its database is the top ECO that sign-off
 # and the hand-off take; top-eco stays as it was, so that its runs can be
-# built again. This file comes after top_short_repair.mk and only adds to it.
+# built again. This file comes after top_port_clock.mk and only adds to it.
 
 ECO_CLOCK_STEP_ARGS = ECO_STREAM_CLOCK=clk ECO_STREAM_FAR_PS=40 ECO_STREAM_WINDOW_PS=15 \
                       ECO_STREAM_REACH_UM=60 ECO_CLOCK_SLEW_SS_PS=62
@@ -54,7 +54,7 @@ TOP_ECO_SIGNED_RESULTS = $(TOP_ECO_CLOCK_RESULTS)
 
 .PHONY: top-eco-clock top-eco-clock-final
 
-top-eco-clock: top-short-repair-final slice-eco-views kit-update
+top-eco-clock: top-port-clock-final slice-eco-views kit-update
 	$(FLOW_COMMON)/run_stage.sh $(TOP_ECO_CLOCK_STAMPS)/eco $(TOP_ECO_CLOCK_LOGS)/eco.log \
 	  "$(TOP_ECO_CLOCK_INPUTS)" '$(TOP_ECO_ARGS) $(ECO_CLOCK_STEP_ARGS)' \
 	  "$(TOP_ECO_CLOCK_RESULTS)/6_1_fill.odb $(TOP_ECO_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_ECO_CLOCK_RESULTS)/eco_summary.json" \

@@ -2,25 +2,19 @@
 # top_port_clock.mk  Port registers' clocks of the repaired top
 # ==============================================================================
 
-# Sign-off of top repair round 2, run 1 failed port skew on one register, the
-# end of scan chain 8 (g_link[1].u_link/slice_cfg_addr[7], 69.0 ps before the
-# mean of the 340 port registers at SS against 50 ps allowed, 54.4 ps at TT).
-# This stage is the post-route repair once more, on that routed database,
-# with the step of flow/eco/port_clock.tcl at its start: each port register
-# of clk more than 40 ps before the mean gets its clock through BUFx2 cells,
-# one for each 25 ps it is early (a BUFx2 with one register load gives 25 ps
-# at SS on the repair's estimate: four took the register from 460.1 to
-# 559.7 ps). Its database is the top as signed off, and the top's ECO starts
-# from it. This file comes after top_repair2.mk and only adds to it, so the
-# earlier stages keep their inputs.
+# The post-route repair once more, on the database of the first repair
+# round, with the step of flow/eco/port_clock.tcl at its start. Each port
+# register of clk more than 40 ps before the port registers' mean gets its
+# clock through BUFx2 cells, one for each 25 ps it is early (a BUFx2 with
+# one register load gives 25 ps at SS on the repair's estimate). Its
+# database is the top as signed off, and the top's ECO starts from it.
 #
 # Its two further steps serve the project's clock report (flow/eco/
 # port_clock.tcl gives the causes): registers of clk in the top that see it
 # before 485 ps at SS get delay buffers in the same way, and a tree buffer
 # standing more than 30 um outside its loads moves to them. The floor is
 # 14 ps after the slices' earliest read registers (470.9 ps at SS), which
-# the top cannot move; no register of the top lay between 461.2 and 470.9 ps
-# in top port-clock run 1.
+# the top cannot move.
 
 ECO_PORT_ARGS = ECO_PORT_CLOCK=clk ECO_PORT_EARLY_PS=40 ECO_PORT_DELAY_PS=25 \
                 ECO_PORT_DELAY_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_FLOOR_PS=485 \
@@ -39,7 +33,7 @@ TOP_PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_PORT_INPUTS = $(ECO_MK_DIR)/top_port_clock.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
                   $(TOP_MK_DIR)/tracery_dwc/late_stages.mk $(TOP_SDC) \
                   $(TOP_MK_DIR)/tracery_dwc/set_rc.tcl $(TOP_COMMON)/set_rc.tcl \
-                  $(TOP_REPAIR2_STAMPS)/final $(ECO_DIR)/port_clock.tcl $(ECO_DIR)/eco.tcl \
+                  $(TOP_REPAIR_STAMPS)/final $(ECO_DIR)/port_clock.tcl $(ECO_DIR)/eco.tcl \
                   $(ECO_DIR)/wire_type.tcl $(ECO_DIR)/wide_keepout.tcl $(ECO_DIR)/route_cleanup.tcl \
                   $(ECO_DIR)/extract.tcl $(ECO_DIR)/check_eco.py
 TOP_PORT_FINAL_INPUTS = $(ECO_MK_DIR)/top_port_clock.mk $(ECO_MK_DIR)/eco.mk $(TOP_CONFIG) \
@@ -62,11 +56,11 @@ TOP_SIGNED_STAMP   = $(TOP_PORT_STAMPS)/final
 
 .PHONY: top-port-clock top-port-clock-final
 
-top-port-clock: top-repair2-final
+top-port-clock: top-repair-final
 	$(FLOW_COMMON)/run_stage.sh $(TOP_PORT_STAMPS)/repair $(TOP_PORT_LOGS)/repair.log \
 	  "$(TOP_PORT_INPUTS)" '$(TOP_REPAIR_ARGS) $(ECO_PORT_ARGS)' \
 	  "$(TOP_PORT_RESULTS)/6_1_fill.odb $(TOP_PORT_RESULTS)/6_1_fill.sdc $(TOP_PORT_RESULTS)/eco_summary.json" \
-	  bash -c '$(call port_clock_stage,$(TOP_PORT_ORFS),$(TOP_REPAIR2_RESULTS),$(TOP_PORT_RESULTS),$(TOP_REPAIR_BANNED))'
+	  bash -c '$(call port_clock_stage,$(TOP_PORT_ORFS),$(TOP_REPAIR_RESULTS),$(TOP_PORT_RESULTS),$(TOP_REPAIR_BANNED))'
 
 top-port-clock-final: top-port-clock
 	$(FLOW_COMMON)/run_stage.sh $(TOP_PORT_STAMPS)/final $(TOP_PORT_LOGS)/final.log \

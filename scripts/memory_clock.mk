@@ -14,10 +14,10 @@ LEVEL ?= dwc_slice
 
 # MEMORY_CLOCK_SUFFIX=_eco checks the kit-update ECO builds instead.
 MEMORY_CLOCK_SUFFIX  ?=
-# The frozen top is its repaired database (flow/eco.mk).
+# The frozen top is its port-clock stage (flow/top_port_clock.mk).
 MEMORY_CLOCK_BUILD := $(LEVEL)$(MEMORY_CLOCK_SUFFIX)
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc)
-MEMORY_CLOCK_BUILD := tracery_dwc_short_repair
+MEMORY_CLOCK_BUILD := tracery_dwc_port_clock
 endif
 # The top ECO is its short repair (flow/top_eco_short_repair.mk).
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc_eco)

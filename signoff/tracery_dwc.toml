@@ -13,8 +13,8 @@ build = "build"
 
 [files]
 synth = "$build/tracery_dwc/results/asap7/tracery_dwc/base/1_2_yosys.v"
-odb   = "$build/tracery_dwc_short_repair/results/asap7/tracery_dwc/base/6_final.odb"
-gds   = "$build/tracery_dwc_short_repair/results/asap7/tracery_dwc/base/6_final.gds"
+odb   = "$build/tracery_dwc_port_clock/results/asap7/tracery_dwc/base/6_final.odb"
+gds   = "$build/tracery_dwc_port_clock/results/asap7/tracery_dwc/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -44,7 +44,7 @@ rcx  = "$kit_update/rcx_patterns.rules"
 # compares their places and orientations with the frozen database by its own
 # check.
 [frozen]
-start  = "$build/tracery_dwc_short_repair/results/asap7/tracery_dwc/base/6_final.odb"
+start  = "$build/tracery_dwc_port_clock/results/asap7/tracery_dwc/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "ports", "logic"]
 reason = "the kit update is absorbed by sizing and buffering on the frozen routed top"
 
