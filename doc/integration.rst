@@ -247,16 +247,12 @@ Insertion and skew are measured on the sign-off runs by
 ``scripts/clock_report.tcl`` (``make signoff-clocks``), in flat timing of
 both levels. The measured figures of each state are given in the following
 table, in ps. The frozen figures come from the sign-off run of top
-short-repair run 5 (commit 3607e1e), and equal those of top port-clock run
-2 (commit 41b62de), whose clock steps delay the 41 earliest registers of
-the top and move one misplaced tree buffer to its leaves; the short repair
-after it moves one hold buffer and holds every clock wire. The TT row
-comes from the same sign-off run, read by the script at TT as well. The
-ECO figures come from the sign-off run of top ECO short repair run 2
-(commit 2854f72), whose latest register stays inside 600 ps at SS. On top
-port-clock run 1, before
-those steps, the skew was 231.3 ps at SS and 159.7 ps at FF and the latest
-register 594.9 ps at SS.
+port-clock run 3 (commit 6129b0a), whose clock step delays the 41 registers
+of the top seen before 485 ps at SS. Before that step the skew was
+101.7 ps and the latest register 571.7 ps at SS. The ECO figures are those
+of release 1.0's ECO (top ECO short repair run 2, commit 2854f72), built on
+the frozen top of that release, and the ECO of the present frozen top has
+not been built.
 
 .. list-table::
    :header-rows: 1
@@ -271,25 +267,25 @@ register 594.9 ps at SS.
      - Skew across the hierarchy
    * - frozen
      - SS
-     - 531.2
+     - 527.3
      - 514.6
-     - 50.0 (output group)
-     - 565.2
-     - 83.7
+     - 42.2 (input group)
+     - 569.6
+     - 87.6
    * - frozen
      - TT
-     - 414.4
-     - 401.0
-     - 42.0 (output group)
-     - 443.5
-     - 73.0
+     - 409.3
+     - 398.4
+     - 38.6 (input group)
+     - 448.0
+     - 74.3
    * - frozen
      - FF
-     - 350.6
-     - 338.6
-     - 38.6 (output group)
-     - 377.5
-     - 68.5
+     - 344.6
+     - 334.6
+     - 35.8 (input group)
+     - 380.5
+     - 67.6
    * - ECO
      - SS
      - 543.5
@@ -429,9 +425,9 @@ The shares and the measured drop are given in the following table.
      - 0.134% VDD, 0.138% VSS (slice ECO run 8)
    * - bumps to slice pins and top cells
      - 2.1%
-     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top short-repair run 5)
-     - 1.415% VDD, 1.319% VSS, worst at ``u_slice3`` (top ECO short repair
-       run 2)
+     - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock run 3)
+     - 1.415% VDD, 1.319% VSS, worst at ``u_slice3`` (release 1.0's ECO, top
+       ECO short repair run 2)
    * - total per rail
      - 2.5%
      - 1.54% VDD and 1.45% VSS, the two shares added (within 2.5%)
@@ -513,14 +509,14 @@ to ``build/``. Each can be given on make's command line
 (``HANDOFF_RESULTS_<configuration>``, ``HANDOFF_VIEWS_<state>``,
 ``HANDOFF_RUN_<configuration>``).
 
-=============  ===========================================================  =========================  ===========================
-Configuration  Routed results                                               Slice views                Sign-off run
-=============  ===========================================================  =========================  ===========================
-slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``                   ``tracery_dwc/views``      ``signoff/dwc_slice``
-top-frozen     ``tracery_dwc_short_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc/views``      ``signoff/tracery_dwc``
-slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``               ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
-top-eco        ``tracery_dwc_eco_round2/results/asap7/tracery_dwc/base``    ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
-=============  ===========================================================  =========================  ===========================
+=============  ===============================================================  =========================  ===========================
+Configuration  Routed results                                                   Slice views                Sign-off run
+=============  ===============================================================  =========================  ===========================
+slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``                       ``tracery_dwc/views``      ``signoff/dwc_slice``
+top-frozen     ``tracery_dwc_port_clock/results/asap7/tracery_dwc/base``        ``tracery_dwc/views``      ``signoff/tracery_dwc``
+slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``                   ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
+top-eco        ``tracery_dwc_eco_short_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
+=============  ===============================================================  =========================  ===========================
 
 The files of one configuration are given in the following table, with
 DESIGN standing for ``dwc_slice`` or ``tracery_dwc``, MODE for ``func`` or
@@ -585,12 +581,14 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Stream port registers       frozen: the output group's farthest register,
-                            ``u_input_reset/stage2``, is 50.0 ps from its
-                            mean at SS, at the limit; the ECO moves it to
-                            another leaf (39.4 ps at most after)
-Top ECO clock slew          59.84 ps at TT against 60 ps, 0.16 ps inside
-                            the limit, at ``g_link[0].u_link/result_data[26]``
+Top ECO                     not built on the present frozen top; release
+                            1.0's ECO rests on a frozen top with the busy
+                            defect of the event queue
+Latest register, frozen     569.6 ps at SS against 570 ps, 0.4 ps inside
+                            the frozen design's limit
+Power                       every configuration misses the goal of release
+                            1.1 (slice 38.96 mW against 36.0, top 170.7 mW
+                            against 158.0)
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

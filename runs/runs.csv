@@ -73,3 +73,7 @@ release_1_0_slice,dwc_slice,release 1.0 signoff with --release (routed; SIGNOFF 
 release_1_0_slice_eco,dwc_slice,release 1.0 kit-update ECO signoff with --release (routed; SIGNOFF PASS; every figure equal to slice ECO run 8),0.003,0.000,0.008,0,0,4260.8,n/a,7af5f7d
 release_1_0_top,tracery_dwc,release 1.0 signoff with --release (routed; SIGNOFF PASS; every figure equal to top short-repair run 5),0.019228,0.000,0.010538,0,0,3027.03,n/a,7af5f7d
 release_1_0_top_eco,tracery_dwc,release 1.0 kit-update ECO signoff with --release (routed; SIGNOFF PASS; every figure equal to top ECO short repair run 2),0.007645,0.000,0.006088,0,0,3045.85,n/a,7af5f7d
+top_r13_busy_mend,tracery_dwc,routed on the mended event queue (0 router violations; sign-off FAIL on 47 slew pins only; clock report 571.7 ps latest and 101.7 ps skew at SS),0.024183,0.000,0.003842,0,0,2970.44,63.8,107285e
+top_repair_r07,tracery_dwc,post-route repair of top run 13 (0 router violations; own extraction: 0 slew pins; not judged),0.0251,0.000,0.0108,0,0,n/a,n/a,107285e
+top_port_clock_r03,tracery_dwc,port-clock stage on top repair run 7 (SIGNOFF OPEN: power goal and levels open; every project check passes; 569.6 ps latest and 87.6 ps skew at SS),0.02509,0.000,0.012004,0,0,2981.48,63.9,6129b0a
+top_eco_r05,tracery_dwc,kit-update ECO clock stage (make top-eco-clock-final) on top port-clock run 3 (own extraction; not judged),0.0127,0.000,0.0050,0,0,n/a,n/a,6b6d544

@@ -35,20 +35,20 @@ tracery_dwc,bench_frame_cycles,1174
 tracery_dwc,bench_frame_period,3454
 tracery_dwc,bench_readout_cycles,2301
 tracery_dwc,bench_requantizers,1
-tracery_dwc,cell_area_um2,3027.03
+tracery_dwc,cell_area_um2,2981.48
 tracery_dwc,core_area_um2,91778.4
 tracery_dwc,die_area_um2,92567
 tracery_dwc,excepted_endpoints,344
 tracery_dwc,exceptions,16
-tracery_dwc,hold_slack_ns,0.010538
+tracery_dwc,hold_slack_ns,0.012004
 tracery_dwc,max_delays_ns,1
 tracery_dwc,period_ns,1
-tracery_dwc,power_mw,170.725
+tracery_dwc,power_mw,170.696
 tracery_dwc,readout_cycle_product,2301
-tracery_dwc,setup_slack_ns,0.019228
-tracery_dwc,synth_cells,14839
-tracery_dwc,timed_endpoints,17156
-tracery_dwc,wire_length_um,272930
+tracery_dwc,setup_slack_ns,0.02509
+tracery_dwc,synth_cells,14838
+tracery_dwc,timed_endpoints,17170
+tracery_dwc,wire_length_um,271423
 tracery_dwc_eco,bench_frame_cycles,1174
 tracery_dwc_eco,bench_frame_period,3454
 tracery_dwc_eco,bench_readout_cycles,2301
