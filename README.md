@@ -106,8 +106,8 @@ run that measured it.
 | Slice power | recorded; goal of release 1.1 at most 36 mW | 38.96 mW, over the goal (`signoff/pending`) | slice sign-off runs 8 to 12 (run 12 at commit 337b21b) |
 | Slice utilization | 52% at placement | 51.8% | `make signoff-floorplan`, slice runs 8, 10 and 12 |
 | Slice SLVT share | at most 25%, no SLVT state cell | 15.7%, none | `scripts/check_slvt.py`, slice runs 8, 10 and 12 |
-| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make signoff-scripts` on slice run 12 and top short-repair run 5 (commit 3607e1e) |
-| Four-state reset | no X after reset | pass on RTL and both netlists | `make signoff-scripts` on slice run 12 and top short-repair run 5 (commit 3607e1e) |
+| Scan | chains of at most 300 flops, all shift | slice 16 chains of 206 to 211; top 88 chains, longest 211, 17,242 flops, all pass | `make signoff-scripts` on slice run 12 and top port-clock run 3 (commit 6129b0a) |
+| Four-state reset | no X after reset | pass on RTL and both netlists | `make signoff-scripts` on slice run 12 and top port-clock run 3 (commit 6129b0a) |
 | Outline | fixed at RTL freeze | 430.272 x 215.136 um, slice 71.172 x 180.090 um | top and slice floorplans |
 | Channels between slices | at most 12 um | 10.908 um, no cell rows | `make signoff-floorplan`, top port-clock run 3 (commit 6129b0a) |
 | Top setup and hold, routed | no negative slack | setup +25.1 ps at SS (shift +522 ps); hold +27.7 ps at SS, +12.0 ps at FF, both modes | top sign-off on top port-clock run 3 (commit 6129b0a) |
