@@ -20,7 +20,6 @@ include flow/eco.mk
 include flow/top_port_clock.mk
 include flow/top_eco_clock.mk
 include flow/top_eco_round2.mk
-include flow/top_eco_short_repair.mk
 include model/murphi/model.mk
 include scripts/scan.mk
 include tb/checks.mk

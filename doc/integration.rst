@@ -249,10 +249,9 @@ both levels. The measured figures of each state are given in the following
 table, in ps. The frozen figures come from the sign-off run of top
 port-clock run 3 (commit 6129b0a), whose clock step delays the 41 registers
 of the top seen before 485 ps at SS. Before that step the skew was
-101.7 ps and the latest register 571.7 ps at SS. The ECO figures are those
-of release 1.0's ECO (top ECO short repair run 2, commit 2854f72), built on
-the frozen top of that release, and the ECO of the present frozen top has
-not been built.
+101.7 ps and the latest register 571.7 ps at SS. The ECO figures come
+from the sign-off run of top ECO round 2 run 2, the kit-update ECO of that
+frozen top, whose latest register stays inside 600 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -288,25 +287,25 @@ not been built.
      - 67.6
    * - ECO
      - SS
-     - 543.5
-     - 526.8
-     - 39.4 (output group)
-     - 579.2
-     - 86.2
+     - 539.8
+     - 528.1
+     - 45.2 (input group)
+     - 585.1
+     - 91.7
    * - ECO
      - TT
-     - 424.2
-     - 410.4
-     - 30.4 (output group)
-     - 454.4
-     - 75.0
+     - 418.8
+     - 408.6
+     - 41.6 (input group)
+     - 460.4
+     - 77.9
    * - ECO
      - FF
-     - 359.0
-     - 346.5
-     - 27.7 (input group)
-     - 386.6
-     - 70.3
+     - 352.6
+     - 343.1
+     - 38.7 (input group)
+     - 391.3
+     - 70.6
 
 5. Resets
 =========
@@ -426,8 +425,8 @@ The shares and the measured drop are given in the following table.
    * - bumps to slice pins and top cells
      - 2.1%
      - 1.41% VDD, 1.32% VSS, worst at ``u_slice3`` (top port-clock run 3)
-     - 1.415% VDD, 1.319% VSS, worst at ``u_slice3`` (release 1.0's ECO, top
-       ECO short repair run 2)
+     - 1.415% VDD, 1.319% VSS, worst at ``u_slice3`` (top ECO round 2 run
+       2)
    * - total per rail
      - 2.5%
      - 1.54% VDD and 1.45% VSS, the two shares added (within 2.5%)
@@ -515,7 +514,7 @@ Configuration  Routed results                                                   
 slice-frozen   ``dwc_slice/results/asap7/dwc_slice/base``                       ``tracery_dwc/views``      ``signoff/dwc_slice``
 top-frozen     ``tracery_dwc_port_clock/results/asap7/tracery_dwc/base``        ``tracery_dwc/views``      ``signoff/tracery_dwc``
 slice-eco      ``dwc_slice_eco/results/asap7/dwc_slice/base``                   ``tracery_dwc_eco/views``  ``signoff/dwc_slice_eco``
-top-eco        ``tracery_dwc_eco_short_repair/results/asap7/tracery_dwc/base``  ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
+top-eco        ``tracery_dwc_eco_round2/results/asap7/tracery_dwc/base``        ``tracery_dwc_eco/views``  ``signoff/tracery_dwc_eco``
 =============  ===============================================================  =========================  ===========================
 
 The files of one configuration are given in the following table, with
@@ -581,14 +580,15 @@ The open items of the hand-off are listed in the following table.
 ==========================  ==================================================
 Item                        Status
 ==========================  ==================================================
-Top ECO                     not built on the present frozen top; release
-                            1.0's ECO rests on a frozen top with the busy
-                            defect of the event queue
+Top ECO clock slew          59.94 ps at TT against 60 ps, 0.06 ps inside
+                            the limit, at ``u_encoder/a_data[19]``, an input
+                            stream register that the ECO moved to another
+                            leaf
 Latest register, frozen     569.6 ps at SS against 570 ps, 0.4 ps inside
                             the frozen design's limit
 Power                       every configuration misses the goal of release
                             1.1 (slice 38.96 mW against 36.0, top 170.7 mW
-                            against 158.0)
+                            and its ECO 171.3 mW against 158.0)
 ==========================  ==================================================
 
 The causes and the next fix of each are recorded in the repository's run

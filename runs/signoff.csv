@@ -53,17 +53,17 @@ tracery_dwc_eco,bench_frame_cycles,1174
 tracery_dwc_eco,bench_frame_period,3454
 tracery_dwc_eco,bench_readout_cycles,2301
 tracery_dwc_eco,bench_requantizers,1
-tracery_dwc_eco,cell_area_um2,3045.85
+tracery_dwc_eco,cell_area_um2,2994.09
 tracery_dwc_eco,core_area_um2,91778.4
 tracery_dwc_eco,die_area_um2,92567
 tracery_dwc_eco,excepted_endpoints,344
 tracery_dwc_eco,exceptions,16
-tracery_dwc_eco,hold_slack_ns,0.006088
+tracery_dwc_eco,hold_slack_ns,0.013908
 tracery_dwc_eco,max_delays_ns,1
 tracery_dwc_eco,period_ns,1
-tracery_dwc_eco,power_mw,171.313
+tracery_dwc_eco,power_mw,171.271
 tracery_dwc_eco,readout_cycle_product,2301
-tracery_dwc_eco,setup_slack_ns,0.007645
-tracery_dwc_eco,synth_cells,14839
-tracery_dwc_eco,timed_endpoints,17156
-tracery_dwc_eco,wire_length_um,272867
+tracery_dwc_eco,setup_slack_ns,0.014152
+tracery_dwc_eco,synth_cells,14838
+tracery_dwc_eco,timed_endpoints,17170
+tracery_dwc_eco,wire_length_um,271113

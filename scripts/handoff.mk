@@ -29,7 +29,7 @@ HANDOFF_RAILS   := VDD VSS
 HANDOFF_RESULTS_slice-frozen ?= $(HANDOFF_ROOT)/build/dwc_slice/results/asap7/dwc_slice/base
 HANDOFF_RESULTS_top-frozen   ?= $(HANDOFF_ROOT)/build/tracery_dwc_port_clock/results/asap7/tracery_dwc/base
 HANDOFF_RESULTS_slice-eco    ?= $(HANDOFF_ROOT)/build/dwc_slice_eco/results/asap7/dwc_slice/base
-HANDOFF_RESULTS_top-eco      ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco_short_repair/results/asap7/tracery_dwc/base
+HANDOFF_RESULTS_top-eco      ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco_round2/results/asap7/tracery_dwc/base
 
 HANDOFF_VIEWS_frozen ?= $(HANDOFF_ROOT)/build/tracery_dwc/views
 HANDOFF_VIEWS_eco    ?= $(HANDOFF_ROOT)/build/tracery_dwc_eco/views

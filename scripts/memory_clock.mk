@@ -19,9 +19,9 @@ MEMORY_CLOCK_BUILD := $(LEVEL)$(MEMORY_CLOCK_SUFFIX)
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc)
 MEMORY_CLOCK_BUILD := tracery_dwc_port_clock
 endif
-# The top ECO is its short repair (flow/top_eco_short_repair.mk).
+# The top ECO is its second round (flow/top_eco_round2.mk).
 ifeq ($(MEMORY_CLOCK_BUILD),tracery_dwc_eco)
-MEMORY_CLOCK_BUILD := tracery_dwc_eco_short_repair
+MEMORY_CLOCK_BUILD := tracery_dwc_eco_round2
 endif
 MEMORY_CLOCK_RESULTS := $(MEMORY_CLOCK_ROOT)/build/$(MEMORY_CLOCK_BUILD)/results/asap7/$(LEVEL)/base
 MEMORY_CLOCK_OUT     ?= $(MEMORY_CLOCK_ROOT)/build/memory_clock$(MEMORY_CLOCK_SUFFIX)/$(LEVEL)

@@ -16,8 +16,8 @@ kit_update = "build/kit_update"
 # and buffering only.
 [files]
 synth = "$build/tracery_dwc/results/asap7/tracery_dwc/base/1_2_yosys.v"
-odb   = "$build/tracery_dwc_eco_short_repair/results/asap7/tracery_dwc/base/6_final.odb"
-gds   = "$build/tracery_dwc_eco_short_repair/results/asap7/tracery_dwc/base/6_final.gds"
+odb   = "$build/tracery_dwc_eco_round2/results/asap7/tracery_dwc/base/6_final.odb"
+gds   = "$build/tracery_dwc_eco_round2/results/asap7/tracery_dwc/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Corners with the updated extraction rules

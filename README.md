@@ -25,14 +25,13 @@ that run's routing view.
 
 The top is laid out again on the mended event queue, whose busy state no
 longer drops for one edge after a frame's last input (commit eaea61e,
-`runs/top_r13_busy_mend.rst`). The sign-off command gives **SIGNOFF OPEN**
-on the frozen top and on both slice configurations: every check passes but
-the power goal for release 1.1, which all three miss and
-`signoff/pending` lists, and, at the top, `levels`, which is open because
-the slice's own run is. The project's own checks (`make signoff-scripts`)
-pass on the frozen levels. The kit-update ECO of the relaid top has not
-been built yet, so `tracery_dwc_eco` is open, and the ECO figures below are
-release 1.0's, whose frozen top carries the busy defect.
+`runs/top_r13_busy_mend.rst`), and its kit-update ECO is built on the new
+frozen top (`runs/top_eco_r05_relaid.rst`). The sign-off command gives
+**SIGNOFF OPEN** on all four configurations: every check passes but the
+power goal for release 1.1, which all four miss and `signoff/pending`
+lists, and, at the top, `levels`, which is open because the slice's own run
+is. The project's own checks (`make signoff-scripts`) pass on the frozen
+and on the ECO levels.
 
 - **Slice, frozen (slice run 12, rebuilt unchanged).** SIGNOFF OPEN, 28
   checks passed, goals open: setup +0.97 ps at SS, hold +7.24 ps at FF,
@@ -61,12 +60,27 @@ release 1.0's, whose frozen top carries the busy defect.
     of the 41 registers of the top seen before 485 ps at SS, which takes
     the skew from 101.7 to 87.6 ps and the latest register from 571.7 to
     569.6 ps, and repairs once more.
-- **Top, kit-update ECO.** Not built on the relaid top. The first of its
-  three stages (`make top-eco-clock-final`) was running when this status
-  was written. Release 1.0's ECO (top ECO short repair run 2, commit
-  2854f72) gave SIGNOFF PASS with setup +7.6 ps at SS, hold +6.1 ps at FF,
-  clock slew 59.84 ps at TT and 171.3 mW, on a frozen top that carries the
-  busy defect.
+- **Top, kit-update ECO (top ECO run 5, top ECO round 2 run 2).** SIGNOFF
+  FAIL on the power goal alone before its row was listed, 29 checks
+  passed, `levels` open: setup +14.2 ps at SS (shift +499 ps), hold
+  +13.9 ps at FF and +30.7 ps at SS, 0 signal slew pins (worst 0.287 ns at
+  SS), clock slew 59.94 ps at TT (0.06 ps inside the limit), port skew
+  38.7 ps at SS, IR drop 1.415% VDD and 1.319% VSS, 171.3 mW, DRC deck 0,
+  0 router violations, LVS pass, and the outline, pins, pin order, ports and
+  logic as frozen. The frozen top under the updated kit read setup -2.7 ps
+  at SS on the ECO's extraction. Two scripted stages take it there:
+  - top ECO run 5 (`make top-eco-clock-final`) moves four input stream
+    registers 43 to 44 ps after their group's mean to nearer leaves, sizes
+    up five leaf buffers whose clock pins exceed 62 ps of slew at SS, and
+    repairs (setup +12.7 ps, hold +5.0 ps at FF on its extraction);
+  - top ECO round 2 run 2 (`make top-eco-round2-final`) runs the same
+    script on that result with its last hold repair held to 14 ps, and its
+    sign-off run finds no short, so release 1.0's third stage, the ECO's
+    short repair, leaves the build.
+  The project's checks on the ECO levels: flat timing passes in both modes
+  at SS and FF (hold +9.9 ps at FF in shift), and the clock report reads
+  the latest register at 585.1 ps at SS against 600 ps, with a skew of
+  91.7 ps.
 - **Release 1.0 (commit 7af5f7d).** `make signoff RELEASE=1` on a clean
   clone of that commit with an empty build folder gave SIGNOFF PASS on all
   four configurations with `--release`, every stage's netlist and SDC
@@ -128,8 +142,8 @@ run that measured it.
 | Slice ECO, changes | sizing and buffering only, no banned cell | 4 capture clocks delayed by a `BUFx2`, 8 cells resized, 46 nets rerouted with 613 clock nets held fixed, 0 route DRC | slice ECO runs 5 to 8 |
 | Top memory clock pins | within 60 ps of their registers, no negative slack | 17.8 to 43.2 ps before the earliest register at SS, 1.0 to 24.1 ps before it at FF; worst slack +16.2 ps (hold in, FF); all 3 pass | `make signoff-scripts`, top port-clock run 3 (commit 6129b0a) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
-| Top ECO | no negative slack under the updated kit, as frozen otherwise | not built on the relaid top. Release 1.0's ECO, on a frozen top with the busy defect: SIGNOFF PASS, setup +7.6 ps at SS, hold +6.1 ps at FF, clock slew 59.84 ps at TT, 171.3 mW | release 1.0: top ECO short repair run 2 (commit 2854f72) |
-| Top ECO, project checks | as frozen; insertion at most 600 ps | not run on the relaid top. Release 1.0's ECO: all pass, latest register 579.2 ps at SS, skew 86.2 ps | release 1.0: top ECO short repair run 2 (commit 2854f72) |
+| Top ECO | no negative slack under the updated kit, as frozen otherwise | setup +14.2 ps at SS (the frozen database under the updated kit -2.7 ps on the ECO's extraction), hold +13.9 ps at FF, clock slew 59.94 ps at TT, port skew 38.7 ps, 0 signal slew pins, IR 1.415% VDD and 1.319% VSS, 171.3 mW, DRC, LVS and routing clean, outline, pins, ports and logic as frozen; 140 cells added and 15 resized over its two stages | top ECO run 5, top ECO round 2 run 2, `signoff run signoff/tracery_dwc_eco.toml` |
+| Top ECO, project checks | as frozen; insertion at most 600 ps | flat timing: setup +2.8 ps at SS, hold +10.3 ps at FF (func) and +9.9 ps (shift), all four pass; clock report at SS, TT and FF: latest register 585.1 ps at SS, skew 91.7 / 77.9 / 70.6 ps, stream means 539.8 and 528.1 ps at SS (farthest 45.2 ps from its mean) | `make signoff-scripts SIGNOFF_OUT=build/signoff_eco ...` on slice ECO run 8 and top ECO round 2 run 2 |
 | Release 1.0 | SIGNOFF PASS from a clean checkout | `make signoff RELEASE=1`: SIGNOFF PASS on all four configurations with `--release`; every stage netlist and SDC and every report figure but the RTL simulation time equal to the kept build's | release 1.0 at commit 7af5f7d (`runs/release_1_0.rst`) |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
@@ -177,12 +191,13 @@ Known weaknesses of what landed:
   takes `rst_n` asynchronously.
 - The hold repair after the top's clock tree adds 4,333 buffers, above the
   resizer's default cap, and the top's power is 12.7 mW over the goal of
-  release 1.1.
-- Release 1.0's top ECO: its clock slew at TT passed by 0.16 ps, and its
-  short repair left three shorts on its first run and none on its second,
-  with the moved cells on the same sites both times; what made the routes
-  differ is not known. The relaid top's ECO takes the same three stages
-  until its results say otherwise.
+  release 1.1 (the ECO's 13.3 mW).
+- The top ECO's clock slew at TT passes by 0.06 ps (59.94 ps), on an input
+  stream register that its first stage moved to another leaf.
+- Release 1.0's top ECO needed a short repair, which left three shorts on
+  its first run and none on its second, with the moved cells on the same
+  sites both times; what made the routes differ is not known. The relaid
+  top's ECO has no short without it.
 
 ## Layout of the repository
 
