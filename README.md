@@ -90,9 +90,10 @@ and on the ECO levels.
   hours). Its RTL has the busy defect, and its power figures now miss the
   goals of release 1.1. Release 1.0's post-route stages that the relaid
   top no longer needs stay in the tree outside the build and CI, and run
-  at that commit: the second repair round (`flow/top_repair2.mk`) and the
+  at that commit: the second repair round (`flow/top_repair2.mk`), the
   short repair of the frozen top (`flow/top_short_repair.mk`,
-  `flow/eco/short_repair.tcl`).
+  `flow/eco/short_repair.tcl`) and the short repair of the top ECO
+  (`flow/top_eco_short_repair.mk`, `flow/eco/eco_short_repair.tcl`).
 
 The RTL was frozen at commit e5b92ac with the outline of 430.272 x 215.136
 um. Two changes followed. Every memory clock is gated by its own access
