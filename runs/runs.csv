@@ -77,4 +77,4 @@ top_r13_busy_mend,tracery_dwc,routed on the mended event queue (0 router violati
 top_repair_r07,tracery_dwc,post-route repair of top run 13 (0 router violations; own extraction: 0 slew pins; not judged),0.0251,0.000,0.0108,0,0,n/a,n/a,107285e
 top_port_clock_r03,tracery_dwc,port-clock stage on top repair run 7 (SIGNOFF OPEN: power goal and levels open; every project check passes; 569.6 ps latest and 87.6 ps skew at SS),0.02509,0.000,0.012004,0,0,2981.48,63.9,6129b0a
 top_eco_r05,tracery_dwc,kit-update ECO clock stage (make top-eco-clock-final) on top port-clock run 3 (own extraction; not judged),0.0127,0.000,0.0050,0,0,n/a,n/a,6b6d544
-top_eco_round2_r02,tracery_dwc,second ECO round on top ECO run 5 (sign-off: 29 passed; goals FAIL on power only before its pending row; levels open; no short),0.014152,0.000,0.013908,0,0,2994.09,n/a,5c45e86
+top_eco_round2_r02,tracery_dwc,second ECO round on top ECO run 5 (SIGNOFF OPEN: 29 passed, power goal and levels open; no short),0.014152,0.000,0.013908,0,0,2994.09,n/a,5c45e86

@@ -47,10 +47,12 @@ The sign-off run of round 2 run 2 found no short, so release 1.0's third
 stage, the ECO's short repair (``flow/top_eco_short_repair.mk``), leaves
 the build, and the ECO's database is that of round 2.
 
-The sign-off command on round 2 run 2 passed 29 checks. ``goals`` failed on
-the power goal of release 1.1 (171.27 mW against 158.0 mW), which
-``signoff/pending`` then listed, and ``levels`` is open because the slice's
-own run is open on the same goal.
+The sign-off command on round 2 run 2 passed 29 checks. Its first run
+failed ``goals`` on the power goal of release 1.1 (171.27 mW against
+158.0 mW) alone. With that goal listed in ``signoff/pending`` the run gave
+SIGNOFF OPEN, with ``goals`` open and ``levels`` open because the slice's
+own run is open on the same goal. Every project check passes on the ECO
+levels.
 
 =============================  ===============  ===============
 Figure (sign-off)              Top port-clock   Top ECO round 2

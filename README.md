@@ -60,9 +60,8 @@ and on the ECO levels.
     of the 41 registers of the top seen before 485 ps at SS, which takes
     the skew from 101.7 to 87.6 ps and the latest register from 571.7 to
     569.6 ps, and repairs once more.
-- **Top, kit-update ECO (top ECO run 5, top ECO round 2 run 2).** SIGNOFF
-  FAIL on the power goal alone before its row was listed, 29 checks
-  passed, `levels` open: setup +14.2 ps at SS (shift +499 ps), hold
+- **Top, kit-update ECO (top ECO run 5, top ECO round 2 run 2, commit
+  5c45e86).** SIGNOFF OPEN, 29 checks passed, goals and levels open: setup +14.2 ps at SS (shift +499 ps), hold
   +13.9 ps at FF and +30.7 ps at SS, 0 signal slew pins (worst 0.287 ns at
   SS), clock slew 59.94 ps at TT (0.06 ps inside the limit), port skew
   38.7 ps at SS, IR drop 1.415% VDD and 1.319% VSS, 171.3 mW, DRC deck 0,
@@ -144,7 +143,7 @@ run that measured it.
 | Top memory clock pins | within 60 ps of their registers, no negative slack | 17.8 to 43.2 ps before the earliest register at SS, 1.0 to 24.1 ps before it at FF; worst slack +16.2 ps (hold in, FF); all 3 pass | `make signoff-scripts`, top port-clock run 3 (commit 6129b0a) |
 | Slice ECO, memory clock pins | within 60 ps of their registers | bank 7's `rclk` 33.5 ps before its earliest register at SS, its read-out path +8.7 ps; all 18 pins pass at SS and FF | `make memory-clock-check LEVEL=dwc_slice MEMORY_CLOCK_SUFFIX=_eco`, slice ECO runs 5 and 6 |
 | Top ECO | no negative slack under the updated kit, as frozen otherwise | setup +14.2 ps at SS (the frozen database under the updated kit -2.7 ps on the ECO's extraction), hold +13.9 ps at FF, clock slew 59.94 ps at TT, port skew 38.7 ps, 0 signal slew pins, IR 1.415% VDD and 1.319% VSS, 171.3 mW, DRC, LVS and routing clean, outline, pins, ports and logic as frozen; 140 cells added and 15 resized over its two stages | top ECO run 5, top ECO round 2 run 2, `signoff run signoff/tracery_dwc_eco.toml` |
-| Top ECO, project checks | as frozen; insertion at most 600 ps | flat timing: setup +2.8 ps at SS, hold +10.3 ps at FF (func) and +9.9 ps (shift), all four pass; clock report at SS, TT and FF: latest register 585.1 ps at SS, skew 91.7 / 77.9 / 70.6 ps, stream means 539.8 and 528.1 ps at SS (farthest 45.2 ps from its mean) | `make signoff-scripts SIGNOFF_OUT=build/signoff_eco ...` on slice ECO run 8 and top ECO round 2 run 2 |
+| Top ECO, project checks | as frozen; insertion at most 600 ps | flat timing: setup +2.8 ps at SS, hold +10.3 ps at FF (func) and +9.9 ps (shift), all four pass; clock report at SS, TT and FF: latest register 585.1 ps at SS, skew 91.7 / 77.9 / 70.6 ps, stream means 539.8 and 528.1 ps at SS (farthest 45.2 ps from its mean); memory clock pins, SLVT share 11.8% (no SLVT state cell), floorplan, scan shift (88 chains) and the four-state reset check pass | `make signoff-scripts SIGNOFF_OUT=build/signoff_eco ...` on slice ECO run 8 and top ECO round 2 run 2 |
 | Release 1.0 | SIGNOFF PASS from a clean checkout | `make signoff RELEASE=1`: SIGNOFF PASS on all four configurations with `--release`; every stage netlist and SDC and every report figure but the RTL simulation time equal to the kept build's | release 1.0 at commit 7af5f7d (`runs/release_1_0.rst`) |
 
 Two survivors of the top's draw stay, and both are equivalent at the ports,
