@@ -245,9 +245,9 @@ and is never lost outside a reset. ``irq`` is the OR of
 
 BUSY and CORE_RESET are the core's busy and reset states as seen through
 two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles.
-BUSY is 1 while the core's logic is in reset, which starts one ``clk`` edge
-after the reset that CORE_RESET shows (section 4), and it stays 1 through the
-CLEAR that follows.
+BUSY is 1 from the first ``clk`` edge after the core's logic enters reset,
+which is one ``clk`` edge after the reset that CORE_RESET shows (section 4),
+and it stays 1 through the CLEAR that follows.
 
 4. Resets
 =========
